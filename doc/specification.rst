@@ -1,0 +1,530 @@
+============================
+Flumendosa-PDX Specification
+============================
+
+.. |row_latency| replace:: 24
+
+1 Design
+========
+
+Flumendosa-PDX expands the compressed BF16 gradient payload of one 400GbE
+switch port into dense rows of 32 lanes for the in-network reduction engine,
+and recompresses the reduced rows for egress. The switch holds 64 instances,
+one per port. The block is one flat level with the top module ``flumendosa``
+in ASAP7, with 16 SRAM macros and about 50,000 standard cells, and runs at
+1.0 GHz.
+
+The size parameter ``LANES`` is the number of packed values that the scatter
+network takes and the gather network gives in one cycle. It is planned at 32
+and may be set from 24 to 32 once the first synthesis reports the area. A
+dense row always has 32 lanes, and a row with more than ``LANES`` nonzeros
+takes two cycles. Cell counts, and every figure that rests on the abstract
+SRAM models, are estimates.
+
+2 Payload format
+================
+
+2.1 Tokens
+----------
+
+The payload is a stream of 16-bit halfwords. Halfword k of a beat is
+``data[16k+15:16k]``, and a beat holds 32 halfwords. Lane j of a dense row is
+bits ``[16j+15:16j]``. The two token kinds are given in the table below.
+
+============  ==========================================  =================================  =============
+Token         Header (two halfwords, low first)           Then                               Rows
+============  ==========================================  =================================  =============
+Bitmap group  presence mask ``[15:0]``, mask ``[31:16]``  popcount(mask) values, lowest      1
+              (mask not zero)                             lane first
+Zero run      0x0000, 0x0000                              one halfword n, from 1 to 128      n zero rows
+============  ==========================================  =================================  =============
+
+A bitmap group is therefore 2 + popcount halfwords long (3 to 34), and a zero
+run 3 halfwords. An element is zero when its bits 14:0 are zero, so -0.0
+leaves the recompressor as +0.0. The expander writes packed values as it
+receives them.
+
+2.2 Packets and chunks
+----------------------
+
+Rows are grouped into chunks of 128 rows. A packet is at most 64 beats (4 KB),
+holds whole tokens only, and starts its first token at halfword 0 of its first
+beat. The unused halfwords of its last beat are the highest-numbered ones and
+are counted by ``ing_empty``. A chunk may span several packets, but a packet
+never holds rows of two chunks. The first packet of a chunk carries
+``ing_chunk_start`` and the final packet carries ``ing_chunk_last``. One
+packet may carry both.
+
+Row i of every chunk is written to staging address i, because every chunk is
+delivered as exactly 128 rows and the ring starts at address 0 after a core
+reset. A chunk ends at the end of its packet marked ``ing_chunk_last``, or when
+a packet with ``ing_chunk_start`` arrives while the chunk is still open. At its
+end the chunk is filled with zero rows to 128, flagged if malformed, and
+published. The last row of a chunk is published only at this point, so that
+``stg_chunk_error`` is valid with it. In well-formed traffic the last token of
+a chunk ends in the beat that carries ``ing_last``, so this costs no cycle.
+
+No chunk is open after reset or after a packet marked ``ing_chunk_last``. A
+packet that arrives while no chunk is open and does not carry
+``ing_chunk_start`` is discarded whole and counted in ``PACKETS_DROPPED``.
+
+2.3 Malformed chunks
+--------------------
+
+A malformed chunk is still delivered as exactly 128 rows, and is flagged to the
+engine and counted in ``CHUNK_ERRORS``. A chunk is malformed in each of the
+following cases:
+
+* a packet of the chunk ends inside a token (the partial token is dropped and
+  gives no row),
+* a zero run has n = 0,
+* the tokens give more than 128 rows,
+* the chunk ends with fewer than 128 rows (early chunk start, or a final
+  packet that ends short).
+
+Rows past the 128th are surplus. A zero run longer than the rows left is cut
+to them. Surplus rows are dropped in the format decoder before the staging
+ring and need no free row, so parsing goes on while the staging array is full.
+
+2.4 Egress packets
+------------------
+
+The recompressor forms egress packets from result chunks with the same tokens.
+Consecutive all-zero rows of one chunk merge into one zero run, which ends at
+a nonzero row or at ``res_last``. Each chunk starts a new packet. Before a
+token is appended, the packet is closed if the token would take it past the
+egress packet limit (``CONTROL[6:0]``, 64 beats after reset), so no token is
+split between packets. The last token of a chunk closes the chunk's final
+packet. Unused halfwords of a last beat are zero.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The datapath is built from the six units in the table below, with one module
+per file. The cell figures are planning estimates.
+
+===================  ===================================================  ===========  =======
+Unit                 Function                                             Macros       Cells
+===================  ===================================================  ===========  =======
+``ingress_aligner``  ingress skid buffer, segment buffer, three-beat      8 x 64x64    12,000
+                     window, token extraction
+``format_decoder``   run expansion, split of rows above ``LANES``,                     5,000
+                     prefix sum of the mask, lane selects
+``scatter_network``  triangular expansion of ``LANES`` packed values                   8,000
+                     into 32 lanes, two register stages
+``staging_banks``    row write into eight banks, 128-row ring,            8 x 128x64   4,000
+                     east read pipeline
+``recompressor``     result skid buffer, zero detect, triangular                       17,000
+                     gather, token forming, beat packer, egress skid
+                     buffer
+``reg_port``         register file on ``reg_clk`` and its crossings                    1,500
+                     to the core
+===================  ===================================================  ===========  =======
+
+3.2 Critical loops
+------------------
+
+Token extraction is the hardest path. The next offset is the current offset
+plus the token length, which is 3 for a zero run and 2 + popcount of the
+header otherwise, and it must close in one cycle. The popcount and zero flag of
+every halfword position are computed one stage ahead and kept with the beat,
+so the loop holds only a 32-to-1 select of a 6-bit length, an add and the
+window shift (about 0.7 ns at SS, estimated). The window holds three beats
+because a 34-halfword token can start at halfword 31. A prefetch buffer fed
+from the segment buffer refills the window at one beat per cycle when ingress
+is backlogged.
+
+Each mask's prefix sum steers all 512 scatter output bits. The decoded selects
+are therefore registered per lane and replicated beside the lane's output bits,
+so that no copy drives more than 16 bits.
+
+3.3 Row rate
+------------
+
+With ingress valid, the expander writes one row per cycle. It writes fewer
+only for a bitmap group longer than 32 halfwords, for the second pass of a row
+with more than ``LANES`` nonzeros, and while the staging array is full. A zero
+run gives one zero row per cycle. The bound that verification applies to every
+row is given in section 11.2.
+
+4 Interfaces
+============
+
+Every port, the link rules, the registers and the reset behaviour seen at the
+pins are specified in the Flumendosa-PDX Interface Specification. The
+interfaces are summarized in the table below.
+
+=================  ==========  =====================================================
+Interface          Edge        Use
+=================  ==========  =====================================================
+Ingress ``ing_``   west        compressed packets from the packet buffer
+Egress ``egr_``    west        recompressed packets to the packet buffer
+Result ``res_``    east        reduced rows from the reduction engine
+Staging ``stg_``   east        row reads and releases by the engine, row count
+Register ``reg_``  north       32-bit request/acknowledge port on ``reg_clk``
+Clocks and test    north       ``clk``, ``reg_clk``, resets, scan ports
+=================  ==========  =====================================================
+
+All streams are 512-bit valid/ready links on ``clk``. The staging read returns
+a row 5 cycles after its address is presented, for every bank, against the
+requirement of 7 cycles or fewer.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are defined by mode in the table below. The two clocks are
+asynchronous, and every macro runs on ``clk``.
+
+=============  ============  ============  ======================================
+Clock          ``func``      ``shift``     Drives
+=============  ============  ============  ======================================
+``clk``        1.0 ns        10.0 ns       core logic, all macros
+``reg_clk``    10.0 ns       10.0 ns       register file and its crossing half
+=============  ============  ============  ======================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. In
+``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, and
+in ``func`` at 0. The core clock follows from the port rate. 400 Gb/s on a
+512-bit bus needs 781 MHz, and 28% speedup for segment alignment gives
+1.0 GHz.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``). Each is
+synchronized by a ``reset_sync`` in its own domain with two sampling stages and
+one further stage. The early stage clears the ready outputs and sets the abort
+outputs, and the late stage resets the logic one cycle later, so that no
+transfer completes on the edge at which the reset acts. Each reset is also
+synchronized into the other domain, where it clears that domain's half of
+every crossing. All resets act synchronously, and both clocks must run while
+either reset is low. Data registers of the wide payload have no reset. Valid
+bits, counters and state machines have a synchronous reset.
+
+The minimum length of each reset is given in the table below. It is the same
+for both resets, alone or together.
+
+=============  ======================  =========================================
+Reset          Minimum low time        Clears
+=============  ======================  =========================================
+``rst_n``      4 ``reg_clk`` (40 ns)   core datapath, ring, core counters
+``reg_rst_n``  4 ``reg_clk`` (40 ns)   register file, register side of crossings
+=============  ======================  =========================================
+
+The length is set by the slower clock. A reset seen by a ``reg_clk``
+synchronizer needs two cycles to pass its sampling stages, one cycle for the
+unknown phase of the edge, and one cycle in which it acts, which gives 4
+``reg_clk`` cycles. The same 40 ns is 40 ``clk`` cycles, which covers the
+``clk`` synchronizers, the pipelines and the core half of the register
+handshake. The ``cdc_sync`` stages have no reset. They are flushed within this
+length because the registers that drive them are held in reset for at least
+two cycles of the receiving clock. What each reset clears, and what the
+neighbours must do, is given in the Flumendosa-PDX Interface Specification,
+section 5.
+
+5.3 Clock gating
+----------------
+
+Clock gates sit behind the ``clock_gate`` wrapper on the kit's ICG cell
+(``ICGx1_ASAP7_75t_R``). They gate the wide pipeline registers by their valid
+bits. The test enable of every gate is ``scan_en`` or ``test_mode``, so that
+all gates are open in scan shift.
+
+6 Memories and wrappers
+=======================
+
+The 16 macros are the kit's 1R1W register files, wrapped as shown below.
+
+===============  =========================  ==============  =====  ====================================
+Wrapper          Macro                      Size (um)       Count  Use
+===============  =========================  ==============  =====  ====================================
+``segment_ram``  ``fakeregfile_64x64``      8.36 x 28.0     8      segment buffer, 64 beats (4 KB),
+                                                                   bank m holds halfwords 4m to 4m+3
+``staging_ram``  ``fakeregfile_128x64``     8.36 x 33.6     8      staging array, 128 rows,
+                                                                   bank b holds lanes 4b to 4b+3
+===============  =========================  ==============  =====  ====================================
+
+Both read and write clocks of every macro are tied to ``clk``, and the full
+write mask is used. The macros have a typical Liberty view only, with a 218 ps
+clock-to-output and 50 ps setup, and sign-off derates them by 10% (240 ps and
+55 ps). Every figure that rests on them is an estimate. The behavioural models
+shipped with the kit have the wrong ports, so the project keeps its own models
+with the pin names of the LEF. The macros leave a read and a write of one word
+in one cycle undefined. Neither array does this, because the ring never writes
+a held row and the segment buffer never reads a beat in the cycle it is
+written.
+
+Synchronizers (``cdc_sync``, two stages) and reset synchronizers
+(``reset_sync``) have wrappers too, as do the clock gates.
+
+7 Floorplan and clocking
+========================
+
+7.1 Core size
+-------------
+
+The outline is an upright rectangle, 1.6 high to 1 wide, at 46% utilization as
+sign-off counts it (cells, taps and macros over the core). The utilization is
+low because the scatter and gather networks are wire-bound. The core size
+follows from the estimated areas in the table below.
+
+================================  ============  ===============================
+Quantity                          Value         Derivation
+================================  ============  ===============================
+Standard cells after repair       9,300 um2     about 50,000 cells (estimate)
+Segment macros                    1,873 um2     8 x 8.36 x 28.0 um
+Staging macros                    2,247 um2     8 x 8.36 x 33.6 um
+Core area                         29,170 um2    (9,300 + 4,120) / 0.46
+Core width                        135.0 um      square root of 29,170 / 1.6
+Core height                       216.0 um      1.6 x 135.0 um
+================================  ============  ===============================
+
+The outline is fixed at RTL freeze from the measured area. The measured
+outline, area and utilization are given in the README's results table.
+
+7.2 Macro placement
+-------------------
+
+The expander runs west to east across the upper part of the block, and the
+recompressor east to west across the lower part. The segment buffer is a pair
+of four-macro columns against the west edge, and the staging array a pair
+against the east edge. Both pairs are placed against the north edge of the
+core. The four macros of a column are stacked edge to edge, so a segment
+column is 112.0 um high and a staging column 134.4 um. The lower 77 um of the
+east edge and the lower 100 um of the west edge stay free for the result and
+egress pins. No macro sits in the middle, where the scatter and gather wiring
+needs the tracks.
+
+In each pair the two columns face each other across a shared pin channel of
+16 um. The channel holds the bank-local write and read registers and the hold
+buffers for the macro pins. Every signal pin of both macros lies on M4 at the
+west edge in R0, so the column whose channel lies to its east is mirrored
+(MY). That is the outer column of the west pair and the inner column of the
+east pair. Halos are 2 um on the closed sides, and the channel serves as the
+halo on the pin side. The width of the upper part is shared out in the table
+below.
+
+=====================  ===========  ==============================================
+Region                 Width (um)   Derivation
+=====================  ===========  ==============================================
+West pair              36.7         2.0 + 8.36 + 16.0 + 8.36 + 2.0
+Middle                 61.6         135.0 - 2 x 36.7
+East pair              36.7         2.0 + 8.36 + 16.0 + 8.36 + 2.0
+=====================  ===========  ==============================================
+
+The channel beside a staging column is 16.0 x 134.4 = 2,150 um2. Its eight
+banks need about 1,150 registers for write data, read data and addresses,
+which take about 420 um2 (20%) as scan flops of 0.36 um2. With the hold
+buffers the channel is expected at 35 to 47% occupancy.
+
+7.3 Routing layers
+------------------
+
+The block routes on M1 to M7, and M8 and M9 carry power only. The macros block
+M1 to M4. M5 and M7 run north to south, so signals cross a macro column on M6
+(east to west, 0.064 um pitch). The capacity over each column is given in the
+table below.
+
+================  ===========  ==========  ================  ==========
+Column            Height (um)  M6 tracks   Crossing signals  Share
+================  ===========  ==========  ================  ==========
+Staging           134.4        2,100       about 530         25%
+Segment           112.0        1,750       about 520         30%
+================  ===========  ==========  ================  ==========
+
+The chip top reserves every third M7 track for the switch's cross-tile buses.
+M7 has a pitch of 0.064 um with its first track 0.016 um from the die's west
+edge. The reserved tracks are track 0 and every third track after it, at
+x = 0.016 + 0.192k um from the die's west edge. These tracks carry nothing of
+the block, power included, and are kept free by routing obstructions. Over the
+135 um core width this removes 703 of 2,109 M7 tracks and leaves 1,406. The
+placement grid that the chip top must keep for this phase is given in the
+Flumendosa-PDX Integration Notes, section 5.
+
+7.4 Pins
+--------
+
+Pins follow the edges of section 4, with ingress data and staging read data
+in lane order from north to south. The ``ing_`` pins lie beside the segment
+columns and the ``egr_`` pins below them. The ``stg_`` pins lie beside the
+staging columns and the ``res_`` pins below them. The pin count of each edge
+is given in the table below.
+
+==========  ======  =================================================
+Edge        Pins    Interfaces
+==========  ======  =================================================
+West        1,045   ``ing_`` (522), ``egr_`` (523)
+East        1,047   ``stg_`` (532), ``res_`` (515)
+North       129     ``reg_`` (75), clocks and resets (4), test (50)
+==========  ======  =================================================
+
+The pin order for both neighbours is generated from one table.
+
+7.5 Clock distribution
+----------------------
+
+Both clocks enter at the north edge. The ``clk`` tree serves every core flop
+and the 32 clock pins of the macros, and the gated branches of section 5.3
+hang below the clock gates. The ``reg_clk`` tree serves only the register file
+and its half of the crossings. Port budgets count from the mean clock arrival
+at the registers, so skew and insertion delay are measured by the project's
+own check rather than absorbed into the budgets.
+
+8 Timing budgets
+================
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. SLVT
+cells are held to 28% of all cells, and LVT is unrestricted. The port budgets
+and the time they leave inside the block are given in the table below. The
+time left is the clock period less the external delay, the 30 ps setup
+uncertainty and about 30 ps for the register's own setup or clock-to-output.
+
+================  =========  ============  ============  ==============  =========================================
+Ports             Edge       Input delay   Output delay  Left at SS      Consequence
+================  =========  ============  ============  ==============  =========================================
+``ing_ egr_``     west       400 ps        400 ps        about 540 ps    first and last registers at the west edge
+``res_``          east       450 ps        450 ps        about 490 ps    result skid buffer at the east edge
+``stg_``          east       500 ps        500 ps        about 440 ps    read pipeline starts and ends at the
+                                                                         east edge
+``reg_``          north      4.5 ns        4.5 ns        about 5.5 ns    register file near the north edge
+other north       north      45%           45%           55% of period   resets synchronized, test inputs static
+================  =========  ============  ============  ==============  =========================================
+
+The staging read pipeline has five stages: pin input registers at the east
+edge, bank-local address registers, the macro read, bank-local data registers
+and east output registers. The margin to the limit of 7 cycles is two cycles,
+which is room for one more stage each way if the farthest bank does not close.
+The measured worst read path is given in the README's results table.
+
+Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
+no more than one ``clk`` period and have a false path on hold. Every crossing
+is a synchronizer, a reset synchronizer, or a bus held stable while a
+synchronized flag qualifies it. There is no multicycle path inside a clock.
+
+9 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over each macro
+joined to its M4 supply pins, and M8 and M9 straps. On M7 only via landings
+are drawn, and only on unreserved tracks. The block's supply pins are its M9
+straps.
+
+The chip feeds the M9 straps from bumps. As an integration assumption, each
+rail's bumps lie 50 um apart in both directions, the VSS bumps offset by 25 um
+from the VDD bumps, each over a 16 um pad. The IR run names these feed points
+as its sources, so the limit of 3% per rail includes the block's own M9. The
+analysis counts 5 mW per 128x64 macro and 3 mW per 64x64 macro at full
+activity, 64 mW in all, which is about 2.2 W/mm2 over the core before any
+logic (estimates). The measured drop is given in the README's results table.
+
+10 Scan
+=======
+
+Every flop is scanned, and the scan plan is given in the table below. ASAP7's
+scan flop has no asynchronous reset and only a QN output, so the datapath uses
+synchronous resets and every chain inverts.
+
+==================  =====================  =========================================
+Item                Value                  Note
+==================  =====================  =========================================
+Chains              24 (``SCAN_CHAINS``)   ``scan_in[23:0]``, ``scan_out[23:0]``
+``clk`` chains      0 to 22                no chain mixes clocks, so no lockup latch
+``reg_clk`` chain   23
+Chain length        1,000 flops at most
+Shift clock         100 MHz, both clocks
+==================  =====================  =========================================
+
+No chain ends on the first stage of a synchronizer. The macros are not
+scanned, and their inputs and outputs are registered by scan flops in the
+channels. ``scan_out`` is tied to 0 in the RTL and driven after scan
+insertion.
+
+11 Throughput and row timing
+============================
+
+11.1 Workload
+-------------
+
+The throughput goal is ``bench_rows_per_kcycle`` of at least 980, taken from
+the line ``FIGURE rows_per_kcycle N`` of the workload run (``test=workload``).
+N counts rows written to the staging array per 1,000 ``clk`` cycles, from the
+first ingress beat to the last row written. The workload is defined exactly as
+follows:
+
+* it holds at least 20 chunks,
+* rows are drawn in order, and each draw starts a zero run of 1 to 8 rows
+  (uniform) with probability 1/8, gives a fully dense row with probability
+  1/64, and otherwise gives a row whose elements are each nonzero with
+  probability 0.5, independently,
+* nonzero elements are random halfwords with bits 14:0 not all zero, and zero
+  elements are +0.0,
+* ingress is always valid, and egress is always ready,
+* the engine model reads each row as soon as it is written and releases it in
+  the same cycle.
+
+Note that the goal has little margin. Dense rows are about 1.1% of the rows,
+and the pipeline fill costs |row_latency| cycles per run, 0.9% at 20 chunks.
+If every row runs at the bound of section 11.2, so that each dense row costs
+a second cycle, the reference model gives 977 to 982 rows per kcycle for 20
+chunks, depending on the seed, and about 984 for 40 chunks (estimates). At
+the bound the goal is therefore met only by a run longer than 20 chunks, and
+a run of 20 chunks meets it only if the aligner takes most long tokens in one
+cycle. Below ``LANES`` = 32 every dense row takes a second pass in the decoder
+in any case. The measured figure is given in the README's results table.
+
+11.2 Row write bound
+--------------------
+
+The testbench checks the cycle of every row against the bound below. For each
+row r written to the ring,
+
+    write(r) <= max(arrive(r) + |row_latency|, write(r-1) + gap(r))
+
+where write(r) is the cycle in which ``stg_written`` first counts row r, and
+arrive(r) is the cycle in which the ingress beat that holds the last halfword
+of the row's token was accepted. For fill rows arrive(r) is the cycle of the
+beat that ends the chunk, and rows of one zero run share it. gap(r) is 2 if
+the row's token is longer than 32 halfwords or the row has more than
+``LANES`` nonzeros, and 1 otherwise. The bound holds while the ring has a free
+row.
+
+.. note::
+
+   ROW_LATENCY is |row_latency| cycles for now. It is a provisional figure,
+   set from the RTL and fixed at RTL freeze, and is defined once at the top of
+   this document.
+
+12 Own checks
+=============
+
+The project's own scripts cover what sign-off does not measure. They are
+listed in the table below.
+
+======================================  ==============================================
+Check                                   Target
+======================================  ==============================================
+Utilization                             46% of the frozen core
+Floorplan and scan targets (CI)         keep-outs, pin sides, macro orientation and
+                                        pin side, chains, routing layers
+Skew and insertion delay                measured on ``clk`` and ``reg_clk``
+SLVT share                              28% of cells or fewer
+Reserved M7 tracks                      no shape of the block on a reserved track
+Farthest-bank read path                 7 cycles or fewer, by timed paths
+Scan shift simulation                   every chain shifts a pattern end to end
+Four-state reset simulation (Icarus)    no control output unknown after reset
+Row write bound                         every row in every testbench run
+======================================  ==============================================
+
+13 RTL freeze
+=============
+
+The RTL is not frozen yet. At RTL freeze ``LANES`` is set from the first
+synthesis to come nearest 50,000 cells, the outline is fixed from the measured
+area at 46% and joins the sign-off limits, and |row_latency|, the value of
+ROW_LATENCY, is replaced by the figure measured on the RTL.
