@@ -165,7 +165,6 @@ module flumendosa #(
   ) u_format_decoder (
     .clk             (clk),
     .rst             (core_rst),
-    .rst_early       (core_rst_early),
     .test_enable     (test_enable),
     .tok_valid       (tok_valid),
     .tok_ready       (tok_ready),
@@ -198,7 +197,6 @@ module flumendosa #(
   ) u_scatter_network (
     .clk             (clk),
     .rst             (core_rst),
-    .rst_early       (core_rst_early),
     .test_enable     (test_enable),
     .dec_valid       (dec_valid),
     .dec_first       (dec_first),
@@ -280,7 +278,6 @@ module flumendosa #(
     .clk               (clk),
     .rst               (core_rst),
     .core_sees_reg_rst (core_sees_reg_rst),
-    .test_enable       (test_enable),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
