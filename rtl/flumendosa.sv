@@ -4,7 +4,7 @@
 // ============================================================================
 
 module flumendosa #(
-  parameter int LANES       = 32,
+  parameter int LANES       = 24,
   parameter int SCAN_CHAINS = 24
 ) (
   input  logic                   clk,

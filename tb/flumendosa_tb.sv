@@ -17,7 +17,7 @@ module flumendosa_tb;
   // ==========================================================================
 
   // LANES must follow the default of the top, which the bench cannot read
-  localparam int  LANES                = 32;
+  localparam int  LANES                = 24;
   localparam int  ROW_LATENCY          = 24;
   localparam int  READ_LATENCY         = 5;
   localparam int  READ_LATENCY_LIMIT   = 7;
