@@ -266,9 +266,10 @@ module format_decoder #(
         needs_credit = 1'b1;
         next_count   = row_count + 8'd1;
       end
+      // A chunk that already holds 128 rows is good unless it faulted before
       if (base_full || base_final) begin
         close_now   = 1'b1;
-        close_fault = 1'b1;
+        close_fault = !base_full | chunk_fault;
         next_open   = 1'b0;
       end
     end else begin
@@ -444,7 +445,7 @@ module format_decoder #(
   logic  pass_clk;
   logic  close_here;
 
-  assign load_pass   = (advance & pass_first) | second_pending;
+  assign load_pass  = (advance & pass_first) | second_pending;
   assign close_here = advance & close_now & !(pass_first & two_pass);
 
   always_ff @(posedge clk) begin

@@ -472,7 +472,7 @@ module ingress_aligner (
 
   // Rotate the 128 halfwords of the ring to the token start and keep the
   // first 34. The widths shrink stage by stage to what later stages read.
-  logic [6:0]   start;
+  logic [6:0]   start_next;
   logic [15:0]  ring_halfword [128];
   logic [15:0]  rotate_64 [97];
   logic [15:0]  rotate_32 [65];
@@ -485,32 +485,47 @@ module ingress_aligner (
   logic [511:0] token_values;
   token_t       token;
 
-  assign start = {base, offset};
+  // Start copies
+  // The token start steers every bit of the rotator, about 1,500 loads a
+  // select bit. Each group of four rotator outputs takes its own copy,
+  // registered beside the loop state, and keep stops synthesis from
+  // merging the copies back into one.
+  localparam int START_COPIES = 25;
+
+  (* keep *) logic [6:0] start_copy [START_COPIES];
+
+  assign start_next = rst ? 7'd0 : {base + shift, (fire ? (at_end ? 5'd0 : token_end[4:0]) : offset)};
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < START_COPIES; c++) begin
+      start_copy[c] <= start_next;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 128; k++) begin
       ring_halfword[k] = ring_data[k / 32][16*(k % 32) +: 16];
     end
     for (int j = 0; j < 97; j++) begin
-      rotate_64[j] = start[6] ? ring_halfword[(j + 64) % 128] : ring_halfword[j];
+      rotate_64[j] = start_copy[j / 4][6] ? ring_halfword[(j + 64) % 128] : ring_halfword[j];
     end
     for (int j = 0; j < 65; j++) begin
-      rotate_32[j] = start[5] ? rotate_64[j + 32] : rotate_64[j];
+      rotate_32[j] = start_copy[j / 4][5] ? rotate_64[j + 32] : rotate_64[j];
     end
     for (int j = 0; j < 49; j++) begin
-      rotate_16[j] = start[4] ? rotate_32[j + 16] : rotate_32[j];
+      rotate_16[j] = start_copy[j / 4][4] ? rotate_32[j + 16] : rotate_32[j];
     end
     for (int j = 0; j < 41; j++) begin
-      rotate_8[j] = start[3] ? rotate_16[j + 8] : rotate_16[j];
+      rotate_8[j] = start_copy[j / 4][3] ? rotate_16[j + 8] : rotate_16[j];
     end
     for (int j = 0; j < 37; j++) begin
-      rotate_4[j] = start[2] ? rotate_8[j + 4] : rotate_8[j];
+      rotate_4[j] = start_copy[j / 4][2] ? rotate_8[j + 4] : rotate_8[j];
     end
     for (int j = 0; j < 35; j++) begin
-      rotate_2[j] = start[1] ? rotate_4[j + 2] : rotate_4[j];
+      rotate_2[j] = start_copy[j / 4][1] ? rotate_4[j + 2] : rotate_4[j];
     end
     for (int j = 0; j < 34; j++) begin
-      window[j] = start[0] ? rotate_2[j + 1] : rotate_2[j];
+      window[j] = start_copy[j / 4][0] ? rotate_2[j + 1] : rotate_2[j];
     end
   end
 

@@ -193,19 +193,21 @@ module staging_banks (
   // Banks
   // ==========================================================================
 
+  // Each bank keeps its own copy of the control registers beside its
+  // macro, so keep stops synthesis from merging the eight copies into one.
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
-    logic                  write_enable;
-    logic [6:0]            write_address;
-    logic                  write_clk;
-    logic [BANK_WIDTH-1:0] write_data;
-    logic                  read_enable;
-    logic [6:0]            read_address;
-    logic [BANK_WIDTH-1:0] macro_data;
-    logic                  data_enable;
-    logic                  data_clk;
-    logic [BANK_WIDTH-1:0] read_data;
-    logic                  output_clk;
-    logic [BANK_WIDTH-1:0] output_data;
+    (* keep *) logic                  write_enable;
+    (* keep *) logic [6:0]            write_address;
+    logic                             write_clk;
+    logic [BANK_WIDTH-1:0]            write_data;
+    (* keep *) logic                  read_enable;
+    (* keep *) logic [6:0]            read_address;
+    logic [BANK_WIDTH-1:0]            macro_data;
+    (* keep *) logic                  data_enable;
+    logic                             data_clk;
+    logic [BANK_WIDTH-1:0]            read_data;
+    logic                             output_clk;
+    logic [BANK_WIDTH-1:0]            output_data;
 
     // Bank-local write registers
     always_ff @(posedge clk) begin

@@ -551,7 +551,8 @@ module flumendosa_tb;
   endfunction
 
   // Splits the generated tokens into at least 'parts' packets of at most max_beats
-  function automatic void send_chunk(int parts = 1, int max_beats = PACKET_BEATS, bit mark_last = 1'b1);
+  function automatic void send_chunk(int parts = 1, int max_beats = PACKET_BEATS, bit mark_last = 1'b1,
+                                     int delay_first = 0);
     int total;
     int limit;
     int cuts[$];
@@ -587,7 +588,7 @@ module flumendosa_tb;
         foreach (gen_ends[t])
           if (gen_ends[t] > start && gen_ends[t] <= cuts[c] && gen_ends[t] - start <= limit) stop = gen_ends[t];
         if (stop == start) stop = cuts[c];
-        send_packet(start, stop - start, first, mark_last && (stop == total));
+        send_packet(start, stop - start, first, mark_last && (stop == total), first ? delay_first : 0);
         first = 1'b0;
         start = stop;
       end
@@ -1704,6 +1705,15 @@ module flumendosa_tb;
     send_packet(0, gen_hw.size(), 1'b1, 1'b1, 0, a / 32 + 1, late_cycles);
   endfunction
 
+  // A chunk of 128 rows or more without a chunk end. Its first packet waits
+  // start_delay cycles, so row 127 of the open chunk before it is held back
+  // alone until this chunk start closes that chunk.
+  function automatic void send_full_open_chunk(int surplus, int parts, int start_delay);
+    gen_reset();
+    put_random_rows(CHUNK_ROWS + surplus, 40);
+    send_chunk(parts, PACKET_BEATS, 1'b0, start_delay);
+  endfunction
+
   // Surplus split over two packets, the second one holding surplus only
   function automatic void send_split_surplus_chunk();
     int a;
@@ -2003,6 +2013,8 @@ module flumendosa_tb;
   // ==========================================================================
 
   task automatic run_malformed();
+    localparam int START_DELAY = 200;
+    int base;
     for (int pass = 0; pass < 2; pass++) begin
       phase_name = $sformatf("malformed pass %0d", pass);
       echo_results = 1'b1;
@@ -2036,6 +2048,27 @@ module flumendosa_tb;
         engine_mode = ENGINE_EAGER;
         wait_quiet(60000, "malformed with flag release");
       end
+
+      // Full chunks closed by a late chunk start, exactly 128 rows and with surplus
+      phase_name = $sformatf("malformed pass %0d full chunk closed by a start", pass);
+      set_traffic(0, 0, 100, ENGINE_EAGER);
+      base = published;
+      send_full_open_chunk(0, 1, 0);
+      send_full_open_chunk(3, 1, START_DELAY);
+      send_full_open_chunk(0, 2, START_DELAY);
+      send_full_open_chunk(2 + $urandom_range(4), 2, START_DELAY);
+      gen_reset();
+      put_workload_rows(CHUNK_ROWS);
+      send_chunk(1, PACKET_BEATS, 1'b1, START_DELAY);
+      for (int c = 0; c < 4; c++) begin
+        wait_published(base + CHUNK_ROWS * c + CHUNK_ROWS - 1, 4000, "full chunk ahead of its close");
+        tick(START_DELAY / 2);
+        if (published != base + CHUNK_ROWS * c + CHUNK_ROWS - 1)
+          fail($sformatf("full chunk %0d: %0d of its rows published while its close waits, expected 127",
+                         c, published - base - CHUNK_ROWS * c));
+      end
+      wait_quiet(20000, "full chunks closed by a start");
+
       $display("malformed pass %0d: %0d chunks, %0d flagged, %0d packets dropped",
                pass, model_chunks_in, model_chunk_errors, model_packets_dropped);
       check_counters("malformed");

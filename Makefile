@@ -1,0 +1,152 @@
+# ============================================================================
+# Makefile
+# Flumendosa-PDX implementation flow, RTL to GDS
+# ============================================================================
+
+include flow/settings.mk
+
+THREADS  ?= 8
+BUILD    ?= build/flumendosa
+DESIGN   ?= design.json
+PYTHON   ?= python3
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+
+export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
+
+SETUP    := flow/setup.tcl
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+.PHONY: synth floorplan pdn place cts route finish check-floorplan ci clean FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+finish:    $(BUILD)/final.gds
+
+ci: place check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# A stamp holds the hash of every input of a stage and its settings. It is
+# rewritten only when one of them changes, so stages rerun on content and
+# never on file dates.
+define stamp
+@mkdir -p $(BUILD)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage with its log in the build folder, and shows the log's end
+# when the stage fails
+define run
+@echo "$(2)"
+@$(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; exit 1; }
+endef
+
+# ============================================================================
+# Pin table
+# ============================================================================
+
+$(BUILD)/pins.stamp: scripts/pin_table.py FORCE
+	$(call stamp,)
+
+flow/pins.csv: $(BUILD)/pins.stamp
+	$(PYTHON) scripts/pin_table.py $@
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(BUILD)/synth.stamp: $(DESIGN) $(DESIGN_FILES) flow/synth.tcl $(SETUP) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.csv $(SETUP) FORCE
+	$(call stamp,UTIL=$(UTIL) REPAIR_GROWTH=$(REPAIR_GROWTH) CORE_WIDTH=$(CORE_WIDTH))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run,$(OPENROAD_RUN) flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
+	$(call run,$(OPENROAD_RUN) flow/pdn.tcl,3_pdn)
+
+$(BUILD)/place.stamp: $(BUILD)/3_pdn.odb flow/place.tcl constraints/func.sdc $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/4_place.odb: $(BUILD)/place.stamp
+	$(call run,$(OPENROAD_RUN) flow/place.tcl,4_place)
+
+$(BUILD)/cts.stamp: $(BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
+	$(call run,$(OPENROAD_RUN) flow/cts.tcl,5_cts)
+
+$(BUILD)/route.stamp: $(BUILD)/5_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/6_route.odb: $(BUILD)/route.stamp
+	$(call run,$(OPENROAD_RUN) flow/route.tcl,6_route)
+
+$(BUILD)/finish.stamp: $(BUILD)/6_route.odb flow/finish.tcl $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/7_finish.odb: $(BUILD)/finish.stamp
+	$(call run,$(OPENROAD_RUN) flow/finish.tcl,7_finish)
+	cp $@ $(BUILD)/final.odb
+
+$(BUILD)/stream.stamp: $(BUILD)/7_finish.odb flow/stream.py FORCE
+	$(call stamp,)
+
+STREAM_ARGS = \
+  -rd design=flumendosa \
+  -rd def_file=$(BUILD)/final.def \
+  -rd gds=$(BUILD)/final.gds \
+  -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+  -rd lefs="$(addprefix $(PLATFORM)/lef/,$(STREAM_LEFS))" \
+  -rd layouts="$(addprefix $(PLATFORM)/gds/,$(STREAM_LAYOUTS))"
+STREAM_LEFS = \
+  asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef \
+  fakeregfile_64x64.lef \
+  fakeregfile_128x64.lef
+STREAM_LAYOUTS = \
+  asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds \
+  asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/stream.stamp
+	$(call run,$(KLAYOUT) -zz -r flow/stream.py $(STREAM_ARGS),8_stream)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(BUILD)/4_place.odb
+	@$(OPENROAD) -python -exit scripts/check_floorplan.py $< > $(BUILD)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/check_floorplan.txt; \
+	  grep -q '^check_floorplan' $(BUILD)/check_floorplan.txt || tail -5 $(BUILD)/check_floorplan.txt; \
+	  exit $$status
+
+FORCE:

@@ -1,0 +1,108 @@
+# ============================================================================
+# func.sdc
+# Functional mode constraints, in ps and fF
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift and test capture are off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates pass their functional enable only
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+proc port_budget {clock budget ports} {
+  set outside [at_mean_arrival $clock]
+  set inputs  [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    set_input_delay  {*}$outside -max $budget $inputs
+    set_input_delay  {*}$outside -min 0       $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0       $outputs
+  }
+}
+
+# West edge, packet buffer
+port_budget clk     400  {ing_* egr_*}
+
+# East edge, reduction engine
+port_budget clk     450  {res_*}
+port_budget clk     500  {stg_*}
+
+# North edge, register port and the rest at 45% of their clock
+port_budget reg_clk 4500 {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+port_budget clk     450  {scan_en test_mode}
+
+# Chain 23 shifts on reg_clk, the others on clk
+set core_chains {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_chains scan_in\[$chain\] scan_out\[$chain\]
+}
+port_budget clk     450  $core_chains
+port_budget reg_clk 4500 {scan_in[23] scan_out[23]}
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# clk and reg_clk are asynchronous. Every crossing lands on a synchronizer or
+# on a register that a synchronized handshake qualifies, so each path is held
+# to one core period, wherever the clock trees end.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Same reason, register port to core
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Same reason, register port to core
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_n and reg_rst_n are asynchronous and reach only the first stage of a
+# reset synchronizer in each clock domain, so they carry no budget against
+# either clock and are bounded like the crossings.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Hold has no meaning for an asynchronous input
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,320 @@
+# ============================================================================
+# place.tcl
+# Scan swap, placement, chains, repair and placed reports
+# ============================================================================
+
+source flow/setup.tcl
+open_stage $build/3_pdn.odb
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Scan swap
+# ============================================================================
+
+# SDFH has two more pins than DFFHQN, so odb cannot swap the master in place.
+# Each flop is rebuilt under its own name on the same nets, with SE on the
+# scan_en port. The clock gates keep SE on test_enable.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops  {}
+
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_L$} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  $inst rename ${name}_replaced
+  set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+  odb::dbInst_destroy $inst
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$twin findITerm $pin] connect $net
+    }
+  }
+  [$twin findITerm SE] connect $scan_enable
+  lappend scan_flops $twin
+}
+global_connect
+
+set handle [open $build/scan_swap.txt w]
+puts $handle "swapped [llength $scan_flops]"
+close $handle
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+set place_density 0.50
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Chains 0 to 22 hold the clk flops and chain 23 the reg_clk flops. Each
+# domain is ordered along a serpentine of horizontal bands and cut into equal
+# chains. No chain ends on a synchronizer's first stage.
+set band_height 5.4
+set core_chains 23
+set dbu         [[$db getTech] getDbUnitsPerMicron]
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# A first synchronizer stage takes its data, through buffers and inverters
+# only, from a port or from a flop of the other clock
+proc first_stage {inst domain domains} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[dict exists $domains [$driver getName]]} {
+      return [expr {[dict get $domains [$driver getName]] ne $domain}]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [llength [$driver getITerms]] > 4} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set domains {}
+foreach inst $scan_flops {
+  dict set domains [$inst getName] [clock_source [$inst findITerm CLK]]
+}
+
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set chains {}
+foreach {domain first count} [list clk 0 $core_chains reg_clk $core_chains 1] {
+  set members {}
+  dict for {name source} $domains {
+    if {$source eq $domain} {
+      lappend members [$block findInst $name]
+    }
+  }
+  if {![llength $members]} {
+    error "place: no flops on $domain"
+  }
+  set ordered [serpentine $members [expr {round($band_height * $dbu)}]]
+  set size    [expr {double([llength $ordered]) / $count}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set part [lrange $ordered [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
+    set last [expr {[llength $part] - 1}]
+    while {$last > 0 && [first_stage [lindex $part $last] $domain $domains]} {
+      set part [linsert [lreplace $part $last $last] 0 [lindex $part $last]]
+    }
+    dict set chains [expr {$first + $chain}] $part
+  }
+}
+
+# Buffers and ties whose output drives nothing, and the cells before them
+proc remove_unloaded {inst} {
+  if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {!$loads && ![llength [$net getBTerms]] && $driver ne ""} {
+      remove_unloaded $driver
+    }
+  }
+}
+
+set handle [open $build/scan_chains.txt w]
+dict for {chain part} $chains {
+  set input  [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $net
+  }
+  foreach inst $part {
+    [$inst findITerm SI] connect $net
+    set data_out [$inst findITerm QN]
+    if {[$data_out getNet] eq "NULL"} {
+      $data_out connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set net [$data_out getNet]
+  }
+
+  # The output port takes a buffer of its own from the last flop, and the
+  # tie that held it low goes
+  set port_net [$output getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      remove_unloaded $driver
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $buffer_cell 0]] "scan_out_buffer_$chain"]
+  [$buffer findITerm [lindex $buffer_cell 1]] connect $net
+  [$buffer findITerm [lindex $buffer_cell 2]] connect $port_net
+  $buffer setLocation {*}[[lindex $part end] getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts $handle [format "%2d %5d %s %s" $chain [llength $part] [[lindex $part 0] getName] [[lindex $part end] getName]]
+}
+close $handle
+global_connect
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
+repair_tie_fanout -separation 5 -max_fanout 16 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 -max_fanout 16 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build/4_place.odb
+
+# ============================================================================
+# Reports at SS
+# ============================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -scenes SS -fields {fanout capacitance slew} \
+  > $build/place_setup.txt
+
+set slow    [sta::find_scene SS]
+set handle [open $build/place_summary.txt w]
+puts $handle [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+puts $handle [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+
+set core       [$block getCoreArea]
+set core_area  [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+set slvt       0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] ne "CORE_WELLTAP" && ![$inst isEndCap]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+puts $handle [format "%-24s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $handle [format "%-24s %10d" "cells" $cells]
+puts $handle [format "%-24s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
+close $handle
+report_design_area
+
+# ============================================================================
+# Congestion and picture
+# ============================================================================
+
+global_route -allow_congestion -congestion_report_file $build/place_congestion.rpt -verbose
+
+# The picture leaves out the power grid, which would hide the cells. Its
+# shapes are dropped from this session only, after the database is written.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+save_image -web -width 1000 $build/4_place.png
