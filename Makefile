@@ -21,7 +21,7 @@ export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
 SETUP    := flow/setup.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan ci clean FORCE
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -32,7 +32,10 @@ cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
 finish:    $(BUILD)/final.gds
 
-ci: place check-floorplan
+# The test command: sign-off's function checks on the sources, the flow
+# through placement, the placed-design gates, the floorplan and scan
+# targets, and sign-off's early run on the placed database
+ci: test place check-placed check-floorplan early
 
 clean:
 	rm -rf $(BUILD)
@@ -142,6 +145,28 @@ $(BUILD)/final.gds: $(BUILD)/stream.stamp
 # ============================================================================
 # Checks
 # ============================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_CFG  := signoff/flumendosa.toml
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
+
+test:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_CHECKS) --out $(BUILD)/signoff_test
+
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< --out $(BUILD)/signoff_early
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros
+# and unconnected supplies, one mode at a time
+check-placed: $(BUILD)/4_place.odb
+	@for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD_RUN) scripts/check_placed.tcl > $(BUILD)/check_placed_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/check_placed_$$mode.log; \
+	  if grep -E 'WARNING STA-[0-9]+' $(BUILD)/check_placed_$$mode.log; then \
+	    echo "FAIL sdc:$$mode: a constraint warning, see $(BUILD)/check_placed_$$mode.log"; exit 1; fi; \
+	  grep -q '^check_placed: PASS' $(BUILD)/check_placed_$$mode.log || exit 1; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 check-floorplan: $(BUILD)/4_place.odb
 	@$(OPENROAD) -python -exit scripts/check_floorplan.py $< > $(BUILD)/check_floorplan.txt 2>&1; \

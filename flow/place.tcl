@@ -256,6 +256,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Port, tie and repair buffers are new since the last connection
+global_connect
+
 write_db $build/4_place.odb
 
 # ============================================================================

@@ -492,14 +492,18 @@ module ingress_aligner (
   // merging the copies back into one.
   localparam int START_COPIES = 25;
 
-  (* keep *) logic [6:0] start_copy [START_COPIES];
+  logic [6:0] start_copy [START_COPIES];
 
   assign start_next = rst ? 7'd0 : {base + shift, (fire ? (at_end ? 5'd0 : token_end[4:0]) : offset)};
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < START_COPIES; c++) begin
-      start_copy[c] <= start_next;
+  for (genvar c = 0; c < START_COPIES; c++) begin : g_start
+    (* keep *) logic [6:0] copy;
+
+    always_ff @(posedge clk) begin
+      copy <= start_next;
     end
+
+    assign start_copy[c] = copy;
   end
 
   always_comb begin

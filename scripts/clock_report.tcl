@@ -320,6 +320,7 @@ if {[catch {
       set worst_pin ""
       set over      0
       foreach pin $pins {
+        set pin_over 0
         foreach vertex [$pin vertices] {
           foreach edge {rise fall} {
             set text [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3]
@@ -331,10 +332,11 @@ if {[catch {
               set worst_pin [get_full_name $pin]
             }
             if {$limit ne "" && $text > $limit} {
-              incr over
+              set pin_over 1
             }
           }
         }
+        incr over $pin_over
       }
       if {$worst < 0} {
         error "no slew read on the network of $name"
@@ -343,7 +345,7 @@ if {[catch {
       if {$limit eq ""} {
         puts "INFO slew:$name:$scene: $detail, the SDC sets no clock max transition"
       } else {
-        verdict [expr {$over == 0}] "slew:$name:$scene" "$detail, limit $limit ps, $over over"
+        verdict [expr {$over == 0}] "slew:$name:$scene" "$detail, limit $limit ps, $over pins over"
       }
       puts [format "FIGURE clock_slew_%s_%s_ps %.1f" $name $scene $worst]
     }

@@ -62,7 +62,7 @@ macro_models=("$design_root"/rtl/models/*.sv)
 work=$root/build/ownchecks/$name/rtl
 if [ $view = gate ]; then
   base=$(basename "$netlist")
-  work=$root/build/ownchecks/$name/${base%.*}
+  work=$root/build/ownchecks/$name/${base//./_}
 fi
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"

@@ -5,14 +5,13 @@
 # ============================================================================
 #
 # Run as: scripts/scan_shift.sh NETLIST CHAINS
-# CHAINS is the chain list that placement writes (scan_chains.txt), one line
-# per chain: index, length, first flop, last flop.
+# NETLIST is a Verilog netlist or a placed database. CHAINS is the chain list
+# that placement writes (scan_chains.txt), one line per chain: index, length,
+# first flop, last flop.
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
 name=scan_shift
 chains_expected=24
 started=$SECONDS
@@ -23,8 +22,9 @@ fail() {
 }
 
 [ $# -eq 2 ] || fail "usage: scripts/scan_shift.sh NETLIST CHAINS"
-netlist=$1
-chains=$2
+netlist=$(realpath -m "$1")
+chains=$(realpath -m "$2")
+cd "$root"
 
 # ============================================================================
 # Tools and inputs
@@ -50,9 +50,18 @@ for file in "${kit_models[@]}" "${macro_models[@]}" tests/scan_shift_tb.sv \
   [ -r "$file" ] || fail "missing $file"
 done
 
-work=$root/build/ownchecks/$name/$(basename "$netlist" .v)
+base=$(basename "$netlist")
+work=$root/build/ownchecks/$name/${base//./_}
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
+
+if [[ $netlist == *.odb ]]; then
+  command -v openroad > /dev/null || fail "openroad not found"
+  printf 'read_db %s\nwrite_verilog %s\n' "$netlist" "$work/netlist.v" > "$work/write_netlist.tcl"
+  openroad -exit -no_init -threads 1 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+    || fail "cannot write a netlist from $netlist, see $work/write_netlist.log"
+  netlist=$work/netlist.v
+fi
 
 # ============================================================================
 # Chain lengths
@@ -61,14 +70,14 @@ mkdir -p "$work" || fail "cannot make $work"
 # Every scan flop must sit on exactly one chain. The simulation shows that
 # each scan_out carries its own scan_in through the stated number of flops,
 # so the lengths adding up to the netlist's flop count covers every flop.
-python3 - "$netlist" "$chains" "$chains_expected" "$work/lengths.hex" <<'EOF' || exit 1
+lengths=$(python3 - "$netlist" "$chains" "$chains_expected" "$work/lengths.hex" <<'EOF'
 import re
 import sys
 
 netlist, chains, expected, lengths_file = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 
 def fail(message):
-    print(f"FAIL scan_shift: {message}")
+    print(message)
     sys.exit(1)
 
 lengths = {}
@@ -102,16 +111,18 @@ with open(lengths_file, "w") as handle:
 print(f"scan_shift: {expected} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
       f"{flops} scan flops in the netlist")
 EOF
+) || fail "${lengths:-chain list unreadable}"
+echo "$lengths"
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-# The kit ships RVT models only. LVT cells have the same function, so the
-# netlist copy names their RVT twins, except the scan flops, which get the
-# delayed wrappers of tests/models.
-sed -E '/^ *SDFHx[0-9]+_ASAP7_75t_L /!s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$netlist" > "$work/design.v" \
-  || fail "cannot copy $netlist"
+# The kit ships RVT models only. LVT and SLVT cells have the same function,
+# so the netlist copy names the RVT twins, except the scan flops, which get
+# the delayed wrappers of tests/models.
+sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' -e 's/^( *SDFHx[0-9]+)_ASAP7_75t_R /\1_ASAP7_75t_L /' \
+  "$netlist" > "$work/design.v" || fail "cannot copy $netlist"
 
 iverilog -g2012 -o "$work/sim.vvp" -s scan_shift_tb tests/scan_shift_tb.sv "$work/design.v" \
   tests/models/SDFH_ASAP7_75t_L.sv "${macro_models[@]}" "${kit_models[@]}" > "$work/compile.log" 2>&1 \

@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/flumendosa/1_synth.v"
-odb   = "build/flumendosa/6_final.odb"
-gds   = "build/flumendosa/6_final.gds"
+odb   = "build/flumendosa/final.odb"
+gds   = "build/flumendosa/final.gds"
 
 # ============================================================================
 # Macros

@@ -207,14 +207,18 @@ module format_decoder_tb;
     model_open = 1'b0;
   endfunction
 
-  // A close rides on the last row that its own step emitted, if any
+  // A close rides on the last row that its own step emitted, if any. A
+  // chunk start that finds the open chunk short flags it, while one that
+  // finds exactly 128 rows leaves the flag as it was.
   function automatic void model_token(Token t);
     int emitted;
     int length;
 
     if (t.start && model_open) begin
-      emitted     = 0;
-      model_fault = 1'b1;
+      emitted = 0;
+      if (model_count < CHUNK_ROWS) begin
+        model_fault = 1'b1;
+      end
       while (model_count < CHUNK_ROWS) begin
         model_row('0);
         emitted++;
@@ -812,9 +816,13 @@ module format_decoder_tb;
     add_chunk(CHUNK_ROWS - 1, 100, 0, 1'b1);
     drain("short chunks");
 
-    // Early chunk starts, short, at exactly 128 rows, and on an empty chunk
+    // Early chunk starts, short, at exactly 128 rows with and without an
+    // earlier fault, and on an empty chunk
     add_chunk(60, 10, 10, 1'b0);
-    add_chunk(CHUNK_ROWS, 10, 10, 1'b0);
+    add_chunk(CHUNK_ROWS, 10, 0, 1'b0);
+    add_chunk(70, 10, 0, 1'b0);
+    tokens.push_back(make_event(1'b1));
+    add_rows(CHUNK_ROWS - 70, 10, 0, 1'b0, 1'b0);
     add_chunk(CHUNK_ROWS, 10, 10, 1'b1);
     t = make_event(1'b0);
     t.start = 1'b1;
