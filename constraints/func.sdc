@@ -52,6 +52,10 @@ proc port_budget {clock budget ports} {
   set outside [at_mean_arrival $clock]
   set inputs  [get_ports -quiet -filter "direction == input" $ports]
   set outputs [get_ports -quiet -filter "direction == output" $ports]
+  # A budget that names no port is a mistake, not an empty constraint
+  if {[llength $inputs] + [llength $outputs] == 0} {
+    error "port_budget: $ports matches no port"
+  }
   if {[llength $inputs]} {
     set_input_delay  {*}$outside -max $budget $inputs
     set_input_delay  {*}$outside -min 0       $inputs

@@ -91,6 +91,9 @@ The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``.
 Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``, both at 100 MHz,
 with ``scan_en`` and ``test_mode`` high. No chain holds more than 1,000 flops.
 Every chain inverts, because the kit's scan flop has only a QN output.
+``scan_en`` and ``test_mode`` must be driven to 0 in functional operation,
+because either one high opens every clock gate and the datapath then loses
+the data that it holds.
 
 8 Hand-off views
 ================

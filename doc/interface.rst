@@ -11,7 +11,7 @@ reads from the east edge, takes the reduced rows back from the engine, and
 sends them recompressed to the packet buffer. A register port on its own clock
 sits on the north edge. The payload, token and chunk rules are given in the
 Flumendosa-PDX Specification, section 2. The top module is ``flumendosa``, with
-the parameters ``LANES`` (32, legal from 24 to 32) and ``SCAN_CHAINS`` (24).
+the parameters ``LANES`` (24, legal from 24 to 32) and ``SCAN_CHAINS`` (24).
 ``LANES`` changes no port.
 
 2 Ports
@@ -116,14 +116,16 @@ Port                   Dir   Width  Clock        Meaning
 ``reg_clk``            in    1      -            register clock, 100 MHz, asynchronous
 ``rst_n``              in    1      async        core reset, active low
 ``reg_rst_n``          in    1      async        register reset, active low
-``scan_en``            in    1      -            scan shift enable, 0 in function
-``test_mode``          in    1      -            test mode, 0 in function
+``scan_en``            in    1      -            scan shift enable, must be 0 in function
+``test_mode``          in    1      -            test mode, must be 0 in function
 ``scan_in``            in    24     see note     chain inputs
 ``scan_out``           out   24     see note     chain outputs
 =====================  ====  =====  ===========  ==============================================
 
 Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``. ``scan_out`` is
-0 until scan insertion.
+0 until scan insertion. Either test input high opens every clock gate, and the
+datapath then loses the data that it holds, as the Flumendosa-PDX
+Specification, section 5.1, describes.
 
 3 Link rules
 ============
@@ -133,10 +135,11 @@ Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``. ``scan_out`` is
 
 A transfer on a valid/ready link happens at a rising ``clk`` edge at which
 valid and ready are both high. Once a sender raises valid it must hold valid
-and every field steady until the transfer. The block's ready outputs and
-``egr_valid`` are registers, and ``egr_valid`` never waits for ``egr_ready``.
-A data output is undefined while its valid is low, and so is ``reg_rdata``
-while ``reg_ack`` is low. The block may hold ``ing_ready`` and ``res_ready``
+and every field steady until the transfer. The block does so on egress except
+at a core reset (section 5.1). The block's ready outputs and ``egr_valid`` are
+registers, and ``egr_valid`` never waits for ``egr_ready``. A data output is
+undefined while its valid is low, and so is ``reg_rdata`` while ``reg_ack`` is
+low. The block may hold ``ing_ready`` and ``res_ready``
 low for any number of cycles, and so may the packet buffer ``egr_ready``.
 
 3.2 Ingress
@@ -184,9 +187,11 @@ including the cycle of its release. Each cycle with ``stg_release`` high frees
 the oldest held row. A read of a row that is not held returns undefined data,
 with ``stg_rd_data_valid`` still high in cycle c+5.
 
-``stg_chunk_error`` changes only in the cycle in which ``stg_written`` steps to
-a multiple of 128. It then gives the flag of the chunk just completed, and
-holds it until the next such step. It is 0 after a core reset.
+A release presented in cycle c is judged against the value of
+``stg_written`` in cycle c. ``stg_chunk_error`` changes only in the cycle in
+which ``stg_written`` steps to a multiple of 128. It then gives the flag of
+the chunk just completed, and holds it until the next such step. It is 0
+after a core reset.
 
 4 Registers
 ===========
@@ -213,11 +218,17 @@ Address  Name                 Access  Domain  Reset value      Cleared by   Cont
 =======  ===================  ======  ======  ===============  ===========  ===========================================
 
 ``CONTROL[6:0]`` values from 8 to 64 are used as given, and any other value
-acts as 64. It reads back as written. Bits 31:7 of ``CONTROL`` and every
+acts as 64. The 7 bits read back as written. Bits 31:7 of ``CONTROL`` and every
 unused bit of ``STATUS`` read 0. Writes to read-only registers are ignored,
 and ``COUNTER_CLEAR`` reads 0. Every other address reads 0, ignores writes and
-is still acknowledged. The counters wrap at 2^32. Rows held are rows published
-and not yet released (0 to 128).
+is still acknowledged.
+
+Rows held are rows published and not yet released (0 to 128). ``STATUS[9]``
+shows an egress packet open at the port. It is set at the edge at which the
+first beat of a packet is taken and cleared at the edge at which the beat with
+``egr_last`` is taken. The counters wrap at 2^32. Their event inputs are
+registered, so each count lands one ``clk`` cycle after its event, and an
+event that meets a ``COUNTER_CLEAR`` in the core is counted after the clear.
 
 4.2 Register protocol
 ---------------------
@@ -233,9 +244,10 @@ a write.
 A register of the ``reg`` domain is acknowledged in the second cycle after the
 edge at which the port first sees ``reg_req`` high. A register of the ``core``
 domain is acknowledged once the request has crossed to ``clk`` and the answer
-has crossed back, within 16 ``reg_clk`` cycles of that edge. Its read data is
-the value that the register held in one ``clk`` cycle between the request and
-the acknowledgement. A read of several counters is not a snapshot of one cycle.
+has crossed back, in about the eighth cycle and always within 16 ``reg_clk``
+cycles of that edge. Its read data is the value that the register held in one
+``clk`` cycle between the request and the acknowledgement. A read of several
+counters is not a snapshot of one cycle.
 
 While the register side sees the core in reset, an access to a ``core``
 register completes without waiting for the core, with read data 0 and the
@@ -243,8 +255,10 @@ write dropped. The register side sees the core reset begin and end 2 to 4
 ``reg_clk`` cycles after the edges of ``rst_n``.
 
 A write to ``CONTROL`` reaches the core within 4 ``reg_clk`` cycles after
-``reg_ack``. The new limit applies from the next egress packet that starts
-after that, and an open packet keeps the limit it started with.
+``reg_ack``. The recompressor reads the limit when a token enters its token
+register, and a packet keeps the limit read with its first token. A change
+therefore applies from the next packet opened after it, and an open packet
+keeps its limit.
 
 5 Resets
 ========
@@ -257,8 +271,11 @@ or together with the other, and both clocks must run while either reset is
 low. A reset may start in any state of the block.
 
 ``stg_abort`` and ``egr_abort`` rise 2 to 3 ``clk`` cycles after ``rst_n``
-falls. In the same cycle ``ing_ready`` and ``res_ready`` are low, and
-the core logic is reset at the end of that cycle. The aborts fall 2 to 3 ``clk``
+falls. In the same cycle ``ing_ready``, ``res_ready`` and ``egr_valid`` are
+low, and the core logic is reset at the end of that cycle. An egress beat that
+was offered and not taken is withdrawn at that point. The aborts are high in
+exactly the cycles in which the core logic is held in reset, and ``egr_valid``
+stays low while they are high. The aborts fall 2 to 3 ``clk``
 cycles after ``rst_n`` rises, in the first cycle in which the core logic runs
 again. From that cycle on the core accepts transfers, reads and releases.
 ``ing_ready`` and ``res_ready`` are therefore low in every cycle whose ending
@@ -266,8 +283,12 @@ edge resets the logic behind them, and no transfer completes while that logic
 is in reset.
 
 After ``reg_rst_n`` rises the register port leaves reset within 4 ``reg_clk``
-cycles. ``reg_ack`` stays low while the port is in reset, and is otherwise high for
-exactly one cycle per access.
+cycles. ``reg_ack`` stays low while the port is in reset, and is otherwise high
+for exactly one cycle per access. A request that is still high when the port
+leaves reset is served as a new access, so a request raised in the first cycle
+after ``reg_rst_n`` rises is answered. A requester should drop ``reg_req`` when
+``reg_rst_n`` is asserted, because a request held through the reset is served
+again.
 
 5.2 What each reset clears
 --------------------------
@@ -286,7 +307,7 @@ Staging ring, held rows                      cleared                kept
 Recompressor, open egress packet and chunk   cleared                kept
 ``STATUS`` and the counters 0x11 to 0x14     0                      kept
 ``ID``, ``SCRATCH``, ``CONTROL``             kept                   reset values
-Egress limit used by the core                from ``CONTROL``       64, next packet
+Egress limit used by the core                kept                   64
 Core half of the register crossing           cleared                cleared
 Register half of the register crossing       cleared                cleared
 Macro contents                               kept, not held         kept
@@ -311,34 +332,32 @@ to the aborts as follows:
   engine must resend it after the restart, from its first row.
 * While ``egr_abort`` is high the packet buffer discards the open egress
   packet and every packet of an egress chunk that has not ended with
-  ``egr_chunk_last``. A beat transferred in a cycle with ``egr_abort`` high
-  belongs to that chunk.
+  ``egr_chunk_last``. No beat is transferred while ``egr_abort`` is high.
 * The packet buffer restarts ingress at a packet with ``ing_chunk_start``. A
   packet without it is discarded and counted, because no chunk is open after
   the reset.
 
-The register side keeps ``ID``, ``SCRATCH`` and ``CONTROL``, and the core takes
-``CONTROL`` again when it leaves reset.
+The register side keeps ``ID``, ``SCRATCH`` and ``CONTROL``, and a core reset
+leaves the core's copy of the egress limit alone.
 
 5.4 Register reset alone
 ------------------------
 
 A register reset returns ``SCRATCH`` and ``CONTROL`` to their reset values.
-The datapath runs on, the core counters keep their values, and the core takes
-the egress limit of 64 for every egress packet that starts after it has seen
-the reset. An access outstanding when ``reg_rst_n`` falls is abandoned
-without ``reg_ack``. A ``COUNTER_CLEAR`` write in it may or may not take
-effect, and is never applied twice. A request held high across the end of the
-reset starts a new access once the port leaves reset.
+The datapath runs on and the core counters keep their values. The core's copy
+of the egress limit is held at 64 while the core sees the register reset, and
+stays 64 until ``CONTROL`` is written again. An access outstanding when
+``reg_rst_n`` falls is abandoned without ``reg_ack``. A ``COUNTER_CLEAR``
+write in it may or may not take effect, and is never applied twice. A request
+held high across the end of the reset is served again (section 5.1).
 
 5.5 Both resets together
 ------------------------
 
 With both resets low the outcome is that of each alone, combined. Each must
 meet the minimum length of section 5.1. The order in which they fall and the
-order in which they rise are free. If ``rst_n`` rises first, the core runs with
-an egress limit of 64 until it sees the register reset end and takes
-``CONTROL`` again, which then also holds 64.
+order in which they rise are free. In either order the core's egress limit is
+64 after both.
 
 6 Colliding requests
 ====================
@@ -371,15 +390,19 @@ the testbench must accept either outcome.
      - Accepted. The row is held from that cycle.
    * - Read or release while ``stg_abort`` is high
      - Ignored. An ignored read returns no ``stg_rd_data_valid``.
-   * - Read presented up to 5 cycles before ``stg_abort`` rises
-     - Its data may or may not come out. Data in a cycle with ``stg_abort``
-       high are discarded by the engine.
+   * - Read presented 1 to 4 cycles before ``stg_abort`` rises
+     - Never returns.
+   * - Read presented 5 cycles before ``stg_abort`` rises
+     - Returns in the first cycle with ``stg_abort`` high, and the engine
+       discards it.
    * - Surplus rows while the staging array is full
      - Parsed and dropped without a free row. Parsing goes on.
    * - Packet with ``ing_chunk_start`` while a chunk is open (early chunk
        start)
-     - The open chunk is filled with zero rows to 128, flagged and published
-       first. The packet then opens the next chunk.
+     - The open chunk is closed and published first. A chunk that already
+       holds 128 rows is good unless it faulted earlier. Only a shorter chunk
+       is flagged, and it is filled with zero rows to 128. The packet then
+       opens the next chunk.
    * - Packet with both ``ing_chunk_start`` and ``ing_chunk_last``
      - A one-packet chunk. An open chunk is closed first, as above.
    * - Packet without ``ing_chunk_start`` while no chunk is open
@@ -389,12 +412,14 @@ the testbench must accept either outcome.
        of the chunk starts a token at its halfword 0.
    * - ``CONTROL`` written while an egress packet is open
      - The open packet keeps its limit. The new limit applies from the next
-       packet.
+       packet opened after the write (section 4.2).
    * - ``CONTROL`` written while the core is in reset
-     - The write completes. The core takes the value when it leaves reset.
+     - The write completes and reaches the core's copy of the limit, which a
+       core reset leaves alone.
    * - ``COUNTER_CLEAR`` written while a counter counts
-     - An event between the request and ``reg_ack`` may or may not be counted.
-       The order is free. Every later event is counted.
+     - An event between the request and ``reg_ack`` is either cleared or
+       counted after the clear. The order is free. Every later event is
+       counted.
    * - Read of a core register while it changes
      - A value that the register held in one ``clk`` cycle between the request
        and ``reg_ack``.
@@ -404,10 +429,17 @@ the testbench must accept either outcome.
        of another access.
    * - Access across ``reg_rst_n``
      - Abandoned without ``reg_ack``. A write to a core register in it may or
-       may not take effect, and is never applied twice.
-   * - Request raised in the first ``reg_clk`` cycle after either reset
-     - Held by the requester and acknowledged once the port and, for a core
-       register, the core are out of reset.
+       may not take effect, and is never applied twice. A request still high
+       when the port leaves reset is served again as a new access.
+   * - Request raised in the first ``reg_clk`` cycle after ``reg_rst_n``
+       rises
+     - Held by the requester and served as a new access once the port leaves
+       reset.
+   * - Request raised in the first ``reg_clk`` cycle after ``rst_n`` rises
+     - A register of the ``reg`` domain is served normally. An access to a
+       ``core`` register that the port takes while it still sees the core
+       reset completes with read data 0 and the write dropped, and one taken
+       later is served normally.
    * - Beat or result row offered in the first cycle after ``rst_n`` ends
      - Accepted as soon as the ready output is high, from the first cycle with
        the aborts low.

@@ -2,8 +2,6 @@
 Flumendosa-PDX Specification
 ============================
 
-.. |row_latency| replace:: 24
-
 1 Design
 ========
 
@@ -15,11 +13,12 @@ in ASAP7, with 16 SRAM macros and about 50,000 standard cells, and runs at
 1.0 GHz.
 
 The size parameter ``LANES`` is the number of packed values that the scatter
-network takes and the gather network gives in one cycle. It is planned at 32
-and may be set from 24 to 32 once the first synthesis reports the area. A
-dense row always has 32 lanes, and a row with more than ``LANES`` nonzeros
-takes two cycles. Cell counts, and every figure that rests on the abstract
-SRAM models, are estimates.
+network takes and the gather network gives in one cycle. It may lie from 24
+to 32 and is set to 24, the value whose cell count in the trial synthesis run
+comes nearest to the planned 50,000 cells. Both settings stand about a third
+above that figure. A dense row always has 32 lanes, and a row with more than
+``LANES`` nonzeros takes two cycles. Cell counts, and every figure that rests
+on the abstract SRAM models, are estimates.
 
 2 Payload format
 ================
@@ -104,13 +103,16 @@ packet. Unused halfwords of a last beat are zero.
 ---------
 
 The datapath is built from the six units in the table below, with one module
-per file. The cell figures are planning estimates.
+per file. The cell figures are planning estimates. The trial synthesis run
+places most of the excess over them in the ingress aligner and the
+recompressor.
 
 ===================  ===================================================  ===========  =======
-Unit                 Function                                             Macros       Cells
+Unit                 Function                                             Macros       Planned
+                                                                                       cells
 ===================  ===================================================  ===========  =======
-``ingress_aligner``  ingress skid buffer, segment buffer, three-beat      8 x 64x64    12,000
-                     window, token extraction
+``ingress_aligner``  input register, segment buffer, four-beat ring,      8 x 64x64    12,000
+                     token extraction, output and skid registers
 ``format_decoder``   run expansion, split of rows above ``LANES``,                     5,000
                      prefix sum of the mask, lane selects
 ``scatter_network``  triangular expansion of ``LANES`` packed values                   8,000
@@ -127,15 +129,25 @@ Unit                 Function                                             Macros
 3.2 Critical loops
 ------------------
 
-Token extraction is the hardest path. The next offset is the current offset
-plus the token length, which is 3 for a zero run and 2 + popcount of the
-header otherwise, and it must close in one cycle. The popcount and zero flag of
-every halfword position are computed one stage ahead and kept with the beat,
-so the loop holds only a 32-to-1 select of a 6-bit length, an add and the
-window shift (about 0.7 ns at SS, estimated). The window holds three beats
-because a 34-halfword token can start at halfword 31. A prefetch buffer fed
-from the segment buffer refills the window at one beat per cycle when ingress
-is backlogged.
+Token extraction is the hardest path, because the start of the next token
+follows from the length of the current one and must be found in one cycle.
+The length is 3 halfwords for a zero run and 2 + popcount of the mask
+otherwise. Every beat that enters the beat ring carries a precomputed 7-bit
+token end for each of its 32 offsets, which is the position just past a token
+whose header starts there. The entry for offset 31 needs the first halfword of
+the next beat and is completed when that beat arrives. The loop therefore
+holds only a select of the token end by ring slot and offset, a compare with
+the halfwords available in the window, and the pointer updates, with no adder
+on the offset.
+
+The beat ring has four entries, which hold the three-beat window and one
+prefetched beat. The window holds three beats because a 34-halfword token can
+start at halfword 31. The ring is refilled at one beat per cycle from the
+segment buffer through a read register. The token start is registered in 25
+copies, which steer the rotator that takes the 34 halfwords of the token out
+of the ring, each copy driving one group of four halfword positions. The token
+leaves the aligner through an output register with one skid register behind
+it.
 
 Each mask's prefix sum steers all 512 scatter output bits. The decoded selects
 are therefore registered per lane and replicated beside the lane's output bits,
@@ -149,6 +161,55 @@ only for a bitmap group longer than 32 halfwords, for the second pass of a row
 with more than ``LANES`` nonzeros, and while the staging array is full. A zero
 run gives one zero row per cycle. The bound that verification applies to every
 row is given in section 11.2.
+
+3.4 Staging ring
+----------------
+
+Rows are written to the ring in order, and row i of a chunk lies at address i.
+A row is published, that is counted in ``stg_written``, at the edge at which
+its macro write lands. ``stg_written`` shows it two cycles after the row
+reaches the staging banks.
+Row 127 of a chunk is withheld until the chunk's close, which follows it
+through the same stage. A close that finds no row withheld is ignored.
+
+A read travels down a five-stage pipeline, and a release travels beside it so
+that the slot is freed only after the read issued with it has passed the
+macro. The timing of a read and a release presented together in cycle c is
+given in the table below.
+
+===============  ==============================================================
+Cycle            Event
+===============  ==============================================================
+c                read and release presented at the east pins
+c+1              release judged against the ``stg_written`` that the engine
+                 saw in cycle c
+end of c+2       macro samples the read address
+c+3              the slot's credit reaches the format decoder
+c+5              ``stg_rd_data`` and ``stg_rd_data_valid`` at the pins
+end of c+8       earliest rewrite of the slot lands
+===============  ==============================================================
+
+A row is issued only against a credit, and the row issued on the credit of
+cycle c+3 passes the decoder, the scatter network and the bank write registers
+before its write lands. A rewrite of the slot therefore never meets the read
+that was presented with the release.
+
+3.5 Register port
+-----------------
+
+The register file sits on ``reg_clk``. ``ID``, ``SCRATCH`` and ``CONTROL`` are
+answered on the register side, and an access to a core register crosses to
+``clk`` by a four-phase request and acknowledge handshake. ``CONTROL`` is
+sanitized on the register side, where a limit outside 8 to 64 is replaced by
+64, while the register itself reads back the 7 bits as written. The core keeps
+its own copy of the limit. A toggle flips after each ``CONTROL`` write, and
+the core loads its copy when it sees the synchronized toggle change. The copy
+is held at 64 while the core sees the register reset, and a core reset leaves
+it alone.
+
+The event inputs of the core counters are registered, so each count lands one
+cycle after its event. An event that meets a ``COUNTER_CLEAR`` is counted after
+the clear.
 
 4 Interfaces
 ============
@@ -194,16 +255,23 @@ in ``func`` at 0. The core clock follows from the port rate. 400 Gb/s on a
 512-bit bus needs 781 MHz, and 28% speedup for segment alignment gives
 1.0 GHz.
 
+The clock gates carry function as well as power, because a gated register
+holds its data only while its gate is closed. With ``scan_en`` or
+``test_mode`` high every gate is open, and every gated register loads in every
+cycle. The datapath then loses the data that it holds, for example the beats
+in the aligner's ring and the first pass of a two-pass row in the scatter
+network. Both test inputs must therefore be 0 in functional operation.
+
 5.2 Resets
 ----------
 
 Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``). Each is
 synchronized by a ``reset_sync`` in its own domain with two sampling stages and
-one further stage. The early stage clears the ready outputs and sets the abort
-outputs, and the late stage resets the logic one cycle later, so that no
-transfer completes on the edge at which the reset acts. Each reset is also
-synchronized into the other domain, where it clears that domain's half of
-every crossing. All resets act synchronously, and both clocks must run while
+one further stage. The early stage clears the ready outputs and ``egr_valid``
+and sets the abort outputs, and the late stage resets the logic one cycle
+later, so that no transfer completes on the edge at which the reset acts. Each
+reset is also synchronized into the other domain, where it clears that
+domain's half of every crossing. All resets act synchronously, and both clocks must run while
 either reset is low. Data registers of the wide payload have no reset. Valid
 bits, counters and state machines have a synchronous reset.
 
@@ -259,6 +327,11 @@ with the pin names of the LEF. The macros leave a read and a write of one word
 in one cycle undefined. Neither array does this, because the ring never writes
 a held row and the segment buffer never reads a beat in the cycle it is
 written.
+
+The fetch path of the segment buffer uses the macro output as one of its
+stages. It relies on the macro holding its output word while no read is
+issued. The project's models do so, but the kit's Liberty view does not state
+it, and it stands as an assumption on the macro.
 
 Synchronizers (``cdc_sync``, two stages) and reset synchronizers
 (``reset_sync``) have wrappers too, as do the clock gates.
@@ -468,15 +541,13 @@ follows:
 * the engine model reads each row as soon as it is written and releases it in
   the same cycle.
 
-Note that the goal has little margin. Dense rows are about 1.1% of the rows,
-and the pipeline fill costs |row_latency| cycles per run, 0.9% at 20 chunks.
-If every row runs at the bound of section 11.2, so that each dense row costs
-a second cycle, the reference model gives 977 to 982 rows per kcycle for 20
-chunks, depending on the seed, and about 984 for 40 chunks (estimates). At
-the bound the goal is therefore met only by a run longer than 20 chunks, and
-a run of 20 chunks meets it only if the aligner takes most long tokens in one
-cycle. Below ``LANES`` = 32 every dense row takes a second pass in the decoder
-in any case. The measured figure is given in the README's results table.
+Note that the goal has little margin. At ``LANES`` = 24 every fully dense row
+takes a second pass in the decoder, and such rows are about 1.1% of the rows.
+If every row ran at the bound of section 11.2, the reference model would give
+977 to 982 rows per kcycle for 20 chunks, depending on the seed, and about 984
+for 40 chunks (estimates). The rows arrive well inside the bound, and the
+workload figures at both settings of ``LANES`` are given in the trial
+synthesis run. The current figure is given in the README's results table.
 
 11.2 Row write bound
 --------------------
@@ -484,7 +555,7 @@ in any case. The measured figure is given in the README's results table.
 The testbench checks the cycle of every row against the bound below. For each
 row r written to the ring,
 
-    write(r) <= max(arrive(r) + |row_latency|, write(r-1) + gap(r))
+    write(r) <= max(arrive(r) + 24, write(r-1) + gap(r))
 
 where write(r) is the cycle in which ``stg_written`` first counts row r, and
 arrive(r) is the cycle in which the ingress beat that holds the last halfword
@@ -494,37 +565,52 @@ the row's token is longer than 32 halfwords or the row has more than
 ``LANES`` nonzeros, and 1 otherwise. The bound holds while the ring has a free
 row.
 
-.. note::
+The figure 24 is ROW_LATENCY, the row write latency that the testbench uses.
+About half of it is taken in well-formed traffic. A token transferred to the
+format decoder at edge E gives ``row_valid`` at the staging banks after edge
+E+3, and the staging banks publish a row two cycles after it reaches them. The
+rest is the aligner's input register, segment buffer, read register, beat ring
+and output register. The largest latency measured by the testbench, from the
+accepted beat to the published row, is given in the table below. The workload
+figure is reported as ``bench_row_latency_cycles``.
 
-   ROW_LATENCY is |row_latency| cycles for now. It is a provisional figure,
-   set from the RTL and fixed at RTL freeze, and is defined once at the top of
-   this document.
+====================================  ==========
+Traffic                               Latency
+====================================  ==========
+Workload                              12 cycles
+Other runs with well-formed traffic   13 cycles
+Malformed traffic                     19 cycles
+====================================  ==========
 
 12 Own checks
 =============
 
 The project's own scripts cover what sign-off does not measure. They are
-listed in the table below.
+listed in the table below. The first two run in CI on the placed design.
 
-======================================  ==============================================
-Check                                   Target
-======================================  ==============================================
-Utilization                             46% of the frozen core
-Floorplan and scan targets (CI)         keep-outs, pin sides, macro orientation and
-                                        pin side, chains, routing layers
-Skew and insertion delay                measured on ``clk`` and ``reg_clk``
-SLVT share                              28% of cells or fewer
-Reserved M7 tracks                      no shape of the block on a reserved track
-Farthest-bank read path                 7 cycles or fewer, by timed paths
-Scan shift simulation                   every chain shifts a pattern end to end
-Four-state reset simulation (Icarus)    no control output unknown after reset
-Row write bound                         every row in every testbench run
-======================================  ==============================================
+==================================  ==============================  ==============================================
+Check                               Script                          Target
+==================================  ==============================  ==============================================
+Floorplan and scan targets          ``scripts/check_floorplan.py``  utilization of 46%, keep-outs, pin sides,
+                                                                    macro orientation and pin side, chains,
+                                                                    routing layers
+Constraints, macros and supplies    ``scripts/check_placed.tcl``    no unconstrained endpoint, no constraint that
+                                                                    matches nothing, no illegal macro, no
+                                                                    unconnected supply, in both modes
+Four-state reset simulation         ``scripts/reset_xcheck.sh``     no control output unknown after reset (Icarus)
+Scan shift simulation               ``scripts/scan_shift.sh``       every chain shifts a pattern end to end
+Farthest-bank read path             ``scripts/read_path.tcl``       7 cycles or fewer, by timed paths
+SLVT share                          ``scripts/vt_share.py``         28% of cells or fewer
+Clock network                       ``scripts/clock_report.tcl``    utilization, skew and insertion delay on
+                                                                    ``clk`` and ``reg_clk``, slew at every pin of
+                                                                    the clock tree
+Reserved M7 tracks                  ``scripts/m7_reserved.py``      no shape of the block on a reserved track
+Row write bound                     testbench                       every row in every testbench run
+==================================  ==============================  ==============================================
 
 13 RTL freeze
 =============
 
-The RTL is not frozen yet. At RTL freeze ``LANES`` is set from the first
-synthesis to come nearest 50,000 cells, the outline is fixed from the measured
-area at 46% and joins the sign-off limits, and |row_latency|, the value of
-ROW_LATENCY, is replaced by the figure measured on the RTL.
+``LANES`` is set to 24 from the trial synthesis run, and ROW_LATENCY stays at
+24 cycles, which leaves the margin of section 11.2. At RTL freeze the outline
+is fixed from the measured area at 46% and joins the sign-off limits.

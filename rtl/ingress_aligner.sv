@@ -359,10 +359,12 @@ module ingress_aligner (
   // Token loop
   // ==========================================================================
 
-  logic [1:0]       base;
-  logic [1:0]       base_second;
-  logic [1:0]       base_third;
-  logic [4:0]       offset;
+  // The loop registers keep their own flops: without keep, synthesis
+  // merges them with the first rotator copy, which loads the loop.
+  (* keep *) logic [1:0] base;
+  logic [1:0]            base_second;
+  logic [1:0]            base_third;
+  (* keep *) logic [4:0] offset;
   logic [31:0][6:0] head_table;
   logic             head_last;
   logic [5:0]       head_limit;
