@@ -24,9 +24,9 @@ proc finish {} {
 # Clock network
 # ============================================================================
 
-# A leaf net of a built tree drives a cluster of sinks. The tree builder
-# leaves at most the 64 registers of one bank behind a clock gate, and an
-# unbuilt net drives hundreds.
+# A leaf of a built tree drives a small cluster of sinks, while an unbuilt
+# clock net drives every register behind it, about a thousand on the port.
+# The limit lies between the two.
 set leaf_limit 64
 
 # Pins of one clock's network as the timer sees it: sinks are register and
@@ -101,28 +101,31 @@ proc clock_network {clock} {
     widest $widest widest_net $widest_net]
 }
 
-# Clock slew limits that the SDC sets, recorded as it is read
+# Clock slew limits that the SDC sets, recorded as it is read. A limit on
+# clocks binds their clock paths unless it names -data_path.
 set slew_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
-  if {"-clock_path" in $args} {
-    set value   ""
-    set objects {}
-    foreach arg $args {
-      if {[string match -* $arg]} {
-        continue
-      }
-      if {$value eq "" && [string is double -strict $arg]} {
-        set value $arg
-      } else {
-        lappend objects {*}$arg
-      }
+  set value   ""
+  set objects {}
+  foreach arg $args {
+    if {[string match -* $arg]} {
+      continue
     }
-    set names {}
-    foreach object $objects {
-      lappend names [get_name $object]
+    if {$value eq "" && [string is double -strict $arg]} {
+      set value $arg
+    } else {
+      lappend objects {*}$arg
     }
-    lappend ::slew_limits [list $value $names]
+  }
+  set clocks {}
+  foreach object $objects {
+    if {[sta::object_type $object] eq "Clock"} {
+      lappend clocks [get_name $object]
+    }
+  }
+  if {"-data_path" ni $args && [llength $clocks] && [llength $clocks] == [llength $objects]} {
+    lappend ::slew_limits [list $value $clocks]
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
@@ -310,7 +313,7 @@ if {[catch {
     set limit ""
     foreach entry $slew_limits {
       lassign $entry value names
-      if {![llength $names] || $name in $names} {
+      if {$name in $names} {
         set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
       }
     }

@@ -71,9 +71,13 @@ def wire_shapes(wire, layer):
         while paths.getNextShape(step):
             shape = step.shape
             if shape.isVia():
-                for box in odb.dbShape.getViaBoxes(shape, []):
+                # The binding cannot fill a via's boxes from a wire shape,
+                # so they are offset from the via's own
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                x = shape.getViaXY()[0]
+                for box in via.getBoxes():
                     if box.getTechLayer() == layer:
-                        found.append((box.xMin(), box.xMax()))
+                        found.append((x + box.xMin(), x + box.xMax()))
             elif shape.getTechLayer() == layer:
                 found.append((shape.xMin(), shape.xMax()))
     return found
@@ -100,9 +104,11 @@ def master_shapes(inst, layer):
     for box in boxes:
         if box.getTechLayer() != layer:
             continue
-        rect = box.getBox()
-        transform.apply(rect)
-        found.append((rect.xMin(), rect.xMax()))
+        # The binding applies a transform to points only
+        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+        for corner in corners:
+            transform.apply(corner)
+        found.append((min(corner.x() for corner in corners), max(corner.x() for corner in corners)))
     return found
 
 

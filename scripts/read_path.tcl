@@ -6,13 +6,14 @@
 # Run as: DATABASE=build/flumendosa/6_route.odb openroad -exit -no_init -threads 2 scripts/read_path.tcl
 # Optional: SPEF_SS (parasitics of the slow corner), SDC (default constraints/func.sdc).
 
-set failures   0
+set failures    0
 set cycle_limit 7
 set depth_limit 12
-set scene      SS
+set bank_count  8
+set scene       SS
 
 # Scan pins carry the chain from register to register, never the read data
-set scan_pins  {SI SE}
+set scan_pins   {SI SE}
 
 proc verdict {ok name detail} {
   puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
@@ -42,7 +43,7 @@ proc data_pins {registers} {
   return $pins
 }
 
-# Worst setup path of one stage as {slack arrival required start end path_end}
+# Worst setup path of one stage as {slack arrival required start end from to}
 proc worst_stage {from to} {
   set worst {}
   foreach path_end [find_timing_paths -from $from -to $to -path_delay max -scenes $::scene \
@@ -164,8 +165,8 @@ if {[catch {
       dict set banks $bank [list $inst [get_cells $name]]
     }
   }
-  if {[dict size $banks] == 0} {
-    error "no staging bank macros (u_staging_banks.*gen_bank\[b\]*)"
+  if {[dict size $banks] != $bank_count} {
+    error "[dict size $banks] staging bank macros (u_staging_banks.*gen_bank\[b\]*), $bank_count expected"
   }
   set address_ports [get_ports -quiet stg_rd_addr*]
   if {![llength $address_ports]} {
