@@ -21,7 +21,7 @@ export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
 SETUP    := flow/setup.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci clean FORCE
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -167,6 +167,30 @@ check-placed: $(BUILD)/4_place.odb
 	  grep -q '^check_placed: PASS' $(BUILD)/check_placed_$$mode.log || exit 1; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The whole rebuild to GDS, the sign-off command and every own check. A
+# failing check does not stop the others; the target fails at the end.
+signoff: $(BUILD)/final.gds
+	-$(SIGNOFF) run $(SIGNOFF_CFG) --out $(BUILD)/signoff_full; echo $$? > $(BUILD)/signoff_full.status
+	$(MAKE) own-checks
+	@test "$$(cat $(BUILD)/signoff_full.status)" = 0 || { echo "FAIL signoff run, see $(BUILD)/signoff_full"; exit 1; }
+
+SPEF_DIR ?= $(BUILD)/signoff_full/parasitics
+FINAL    := $(BUILD)/final.odb
+
+own-checks: $(BUILD)/final.gds
+	@failed=""; \
+	scripts/reset_xcheck.sh || failed="$$failed reset_xcheck:rtl"; \
+	scripts/reset_xcheck.sh $(FINAL) || failed="$$failed reset_xcheck:final"; \
+	scripts/scan_shift.sh $(FINAL) $(BUILD)/scan_chains.txt || failed="$$failed scan_shift"; \
+	DATABASE=$(FINAL) SPEF_SS=$(SPEF_DIR)/SS.spef $(OPENROAD_RUN) scripts/read_path.tcl || failed="$$failed read_path"; \
+	$(OPENROAD) -python -exit scripts/vt_share.py $(FINAL) || failed="$$failed vt_share"; \
+	DATABASE=$(FINAL) SPEF_SS=$(SPEF_DIR)/SS.spef SPEF_FF=$(SPEF_DIR)/FF.spef SPEF_TT=$(SPEF_DIR)/TT.spef \
+	  $(OPENROAD_RUN) scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	$(OPENROAD) -python -exit scripts/m7_reserved.py $(FINAL) || failed="$$failed m7_reserved"; \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL) || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
 
 check-floorplan: $(BUILD)/4_place.odb
 	@$(OPENROAD) -python -exit scripts/check_floorplan.py $< > $(BUILD)/check_floorplan.txt 2>&1; \

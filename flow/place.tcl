@@ -253,6 +253,10 @@ repair_tie_fanout -separation 5 -max_fanout 16 [lindex $tie_high 0]/[lindex $tie
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair at SS on the placed wires. The slow corner is the one the
+# specification signs; hold waits for the clock tree.
+repair_timing -setup -setup_margin 0 -max_utilization 60
 detailed_placement
 check_placement -verbose
 
