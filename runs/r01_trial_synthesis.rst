@@ -1,6 +1,6 @@
-=========================================
+===========================================
 R01 Trial synthesis and the choice of LANES
-=========================================
+===========================================
 
 The first full synthesis of the integrated RTL was run with ``LANES`` = 32
 and again with ``LANES`` = 24 (``make synth``, flat, LVT SS cells, flops

@@ -1,3 +1,7 @@
 run,commit,stage,lanes,cells,cell_area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
 r01,d4fb237,synthesis,32,66729,9223,,,,,,r01_trial_synthesis.rst
 r02,a94e9d7,synthesis,24,65821,9109,,,,,,r01_trial_synthesis.rst
+r03,d4fb237,placement,32,69604,11449,-40.8,-2034.4,,0,,r02_placement.rst
+r04,eced30b,placement,24,69237,,-90.1,-3395.9,,,,r02_placement.rst
+r05,ba501c1,placement,24,69170,,-81.3,-4931.5,,,,r02_placement.rst
+r06,5dbae50,placement,24,69169,,-7.2,-45.8,,0,,r02_placement.rst
