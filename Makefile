@@ -21,7 +21,7 @@ export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
 SETUP    := flow/setup.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci signoff own-checks clean FORCE
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci signoff own-checks eco clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -109,6 +109,15 @@ $(BUILD)/route.stamp: $(BUILD)/5_cts.odb flow/route.tcl constraints/func.sdc $(S
 
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD_RUN) flow/route.tcl,6_route)
+
+# Timing ECO on the routed database with the sign-off run's parasitics
+$(BUILD)/eco.stamp: $(BUILD)/6_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) FORCE
+	$(call stamp,)
+
+$(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
+	$(call run,SPEF_DIR=$(SPEF_DIR) $(OPENROAD_RUN) flow/eco.tcl,6_eco)
+
+eco: $(BUILD)/6_eco.odb
 
 $(BUILD)/finish.stamp: $(BUILD)/6_route.odb flow/finish.tcl $(SETUP) FORCE
 	$(call stamp,)
