@@ -67,7 +67,7 @@ on the abstract SRAM models are estimates.
 | Cells | about 50,000 planned, 100,000 limit | 66,111 at synthesis, 69,169 placed | 5dbae50, r06 |
 | Scan chains | at most 1,000 flops each | 23 of 621 to 622 on `clk`, 1 of 136 on `reg_clk` | 5dbae50, r06 |
 | Coverage | 90% of lines and branches | passed | 5dbae50, `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | ba501c1, sign-off mutant run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | c9a6cf7, `make test` in a clean clone |
 | DRC, LVS, antennas | clean | not run | no routed database |
 
 Every figure is from the run named; the macros' timing rests on their
@@ -94,7 +94,11 @@ layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
 placed database.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
-`finish` (fill and GDS). Each stage saves `build/flumendosa/<n>_<stage>.odb`
+`finish` (fill and GDS), `eco` (timing repair on the routed database with
+the sign-off parasitics) and `signoff` (the whole rebuild, the sign-off
+command and every own check). The clock-tree, routing, finish and ECO
+scripts have not yet produced a database that this revision lands, and
+`make eco` and `make signoff` have not been run. Each stage saves `build/flumendosa/<n>_<stage>.odb`
 and reruns only when the content of its inputs changes. `THREADS` (default
 8) and `LANES` (default 24, `flow/settings.mk`) are make variables.
 
