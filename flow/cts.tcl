@@ -9,6 +9,7 @@ read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
   }
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "cts: [$inst getName]/$pin is not on clk"
+    }
     lappend macro_pins $iterm
     $iterm disconnect
   }
@@ -48,64 +52,407 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# The root buffer sits at the middle of the registers, far from the clk pin
+# on the north edge, and the port's own driver gave its input a 210 ps slew.
+# A buffer beside the pin drives that wire instead.
+set clock_port [$block findBTerm clk]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set port_buffer [insert_buffer \
+  -net         [[$clock_port getNet] getName] \
+  -buffer_cell BUFx12_ASAP7_75t_L \
+  -location    [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 4.0}]] \
+  -buffer_name clock_port_buffer]
+set port_buffer [$block findInst [get_full_name $port_buffer]]
+$port_buffer setSourceType TIMING
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Leaf nets of clk that reach the port through buffers only, so no clock
-# gate stands between a macro and its clock
-proc ungated_leaf {net} {
-  set start $net
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Latest arrival of the clock edge at a pin at the slow corner, in ps
+sta::set_cmd_scene [sta::find_scene SS]
+proc arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [sta::get_property $pin arrival_max_rise]
+}
+
+# Registers within a few cells of a group of macro pins, upstream of its
+# inputs or downstream of its outputs
+proc neighbours {macro patterns direction} {
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
+  }
+  set found {}
+  set seen  {}
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {$direction eq "in" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict set found $inst [$inst findITerm CLK]
+          continue
+        }
+        if {[string match ICG* $master]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$direction eq "in" ? [$other isInputSignal] : [$other isOutputSignal]} {
+            lappend next $other_net
+          }
+        }
+      }
     }
-    set net [[$driver findITerm A] getNet]
+    set frontier $next
   }
-  return 0
+  return [dict values $found]
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+# Nets of the clk tree that no clock gate has passed, each with its driver
+proc ungated_tree {} {
+  set root  [[$::block findBTerm clk] getNet]
+  set nets  [list $root ""]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next   [$output getNet]
+      if {$next ne "NULL" && [$next getSigType] eq "CLOCK"} {
+        lappend nets $next $output
+        lappend queue $next
+      }
+    }
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaves [$net getName]]} {
-    dict set leaves [$net getName] [list [ungated_leaf $net] $inst]
-  }
+  return $nets
 }
 
-foreach iterm $macro_pins {
+# The macro inputs need 50 ps of hold after the clock and have over 500 ps
+# of setup to spare, so each macro is clocked this far ahead of its
+# registers. That meets their hold without a hold buffer on every input.
+set macro_lead 60.0
+
+# Each macro clock pin is matched to the mean arrival of the registers that
+# feed it and that it feeds, less the lead. Those registers sit in the
+# channel beside the macro, behind clock gates of their own. The pin joins a
+# net of the ungated tree through a short buffer chain of its own, the first
+# buffer at the tap and the rest in the channel, with the tap and length
+# that come nearest the target. Each round measures the result and corrects
+# the pin's estimate, and the best match seen is kept. A direct connection
+# would load a leaf with the pin's 25 fF and delay its registers, and a lone
+# buffer far from the pin would drive that load through a long wire with a
+# slow edge, so it is used only near the tap.
+set tap_buffer     BUFx8_ASAP7_75t_L
+set chain_buffer   BUFx2_ASAP7_75t_L
+set macro_buffer   BUFx12_ASAP7_75t_L
+set single_reach   15.0
+set stage_delay    18.0
+set last_delay     30.0
+set wire_penalty   0.15
+set stage_penalty  1.0
+set late_penalty   1.5
+set chain_limit    6
+set match_rounds   4
+set match_window   6.0
+
+set taps {}
+dict for {net driver} [ungated_tree] {
+  set time   [expr {$driver eq "" ? 0.0 : [arrival $driver]}]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points $x $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend points $x $y
+  }
+  dict set taps $net [list $time $points]
+}
+
+# Replaces whatever joins a macro clock pin to the tree with a chain of
+# count buffers from the tap net. The first stands at the tap and drives
+# the wire to the channel, the last drives the pin.
+set chains {}
+proc build_chain {iterm tap count index tap_point} {
+  if {[dict exists $::chains $index]} {
+    lassign [dict get $::chains $index] buffers nets
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set macro [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best     ""
-  set distance 0
-  dict for {name entry} $leaves {
-    lassign $entry ungated flop
-    if {!$ungated} {
-      continue
+  set side    [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set input   $tap
+  set buffers {}
+  set nets    {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    if {$stage == $count} {
+      set master $::macro_buffer
+    } elseif {$stage == 1} {
+      set master $::tap_buffer
+    } else {
+      set master $::chain_buffer
     }
-    lassign [$flop getLocation] flop_x flop_y
-    set here [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
-    if {$best eq "" || $here < $distance} {
-      set best     $name
-      set distance $here
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] macro_clock_${index}_$stage]
+    if {$stage == 1} {
+      $buffer setLocation {*}$tap_point
+    } else {
+      $buffer setLocation [expr {round($pin_x + $side * (2.5 + $stage * 0.5) * $::dbu)}] [expr {round($pin_y)}]
     }
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $::block macro_clock_${index}_net_$stage]
+    $input setSigType CLOCK
+    [$buffer findITerm Y] connect $input
+    lappend buffers $buffer
+    lappend nets    $input
   }
-  if {$best eq ""} {
-    error "cts: no ungated clk leaf for [[$iterm getInst] getName]"
-  }
-  $iterm connect [$block findNet $best]
+  $iterm connect $input
+  dict set ::chains $index [list $buffers $nets]
 }
+
+proc chain_delay {count} {
+  return [expr {$::last_delay + ($count - 1) * $::stage_delay}]
+}
+
+set matches {}
+set index   0
+foreach iterm $macro_pins {
+  set macro [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "wclk"} {
+    set registers [neighbours $macro {wdata_in* waddr_in* wen_in wmask_in*} in]
+  } else {
+    set registers [concat [neighbours $macro {raddr_in* ren_in} in] [neighbours $macro {rdata_out*} out]]
+  }
+  if {![llength $registers]} {
+    error "cts: no register beside [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+  set sum 0.0
+  foreach clock_pin $registers {
+    set sum [expr {$sum + [arrival $clock_pin]}]
+  }
+  set target [expr {$sum / [llength $registers] - $macro_lead}]
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set options {}
+  dict for {net tap_entry} $taps {
+    lassign $tap_entry time points
+    set distance ""
+    foreach {x y} $points {
+      set here [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance eq "" || $here < $distance} {
+        set distance $here
+        set point    [list $x $y]
+      }
+    }
+    lappend options $net $time $distance $point
+  }
+  dict set matches $iterm [dict create target $target index $index registers [llength $registers] \
+    options $options bias 0.0 tap "" point "" count 0 estimate 0.0 best ""]
+  incr index
+}
+
+for {set round 0} {$round <= $match_rounds} {incr round} {
+  dict for {iterm match} $matches {
+    dict with match {
+      set choice ""
+      if {$round == $match_rounds} {
+        lassign $best error tap count estimate point
+      } else {
+        foreach {net time distance spot} $options {
+          for {set stages 1} {$stages <= $chain_limit} {incr stages} {
+            if {$stages == 1 && $distance > $single_reach} {
+              continue
+            }
+            set guess [expr {$time + [chain_delay $stages] + $bias}]
+            set miss  [expr {$guess - $target}]
+            set cost  [expr {($miss > 0 ? $late_penalty * $miss : -$miss) + $wire_penalty * $distance + $stage_penalty * $stages}]
+            if {$choice eq "" || $cost < [lindex $choice 0]} {
+              set choice [list $cost $net $stages $guess $spot]
+            }
+          }
+        }
+        lassign $choice cost tap count estimate point
+      }
+      build_chain $iterm $tap $count $index $point
+    }
+    dict set matches $iterm $match
+  }
+
+  estimate_parasitics -placement
+  set off 0
+  dict for {iterm match} $matches {
+    dict with match {
+      set time  [arrival $iterm]
+      set error [expr {$time - $target}]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $tap $count $estimate $point]
+      }
+      set bias [expr {$bias + $time - $estimate}]
+      if {abs($error) > $match_window} {
+        incr off
+      }
+    }
+    dict set matches $iterm $match
+  }
+  if {!$off} {
+    break
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+set handle [open $build/cts_macro_clocks.txt w]
+puts $handle [format "%-58s %9s %7s %7s %6s %7s  %s" pin registers target arrival error stages tap]
+dict for {iterm match} $matches {
+  dict with match {}
+  set time [arrival $iterm]
+  puts $handle [format "%-58s %9d %7.1f %7.1f %6.1f %7d  %s" \
+    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $registers $target $time [expr {$time - $target}] $count [$tap getName]]
+}
+close $handle
+
+# ============================================================================
+# Scan chain order
+# ============================================================================
+
+# Placement stitched each chain along a serpentine before the tree existed,
+# so neighbours on a chain can sit under leaves 80 ps apart, and a shift from
+# an early flop into a late one fails hold at SI. Inside each chain the flops
+# are reordered from the latest clock to the earliest in bands of similar
+# arrival, each band along the serpentine again. The first and last flop of
+# every chain keep their places, so the chain list from placement holds.
+set scan_band  20.0
+set scan_row   [expr {round(5.4 * $dbu)}]
+set scan_limit 5000
+
+# The flop whose scan input hangs on the net, directly or through the
+# buffers that placement repair put on long wires. Those buffers are noted,
+# since reordering can leave them without a load.
+set scan_buffers {}
+proc scan_load {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        dict set ::scan_buffers $inst 1
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set handle [open $build/cts_scan_order.txt w]
+for {set chain 0} {$chain < 24} {incr chain} {
+  set members {}
+  set flop    [scan_load [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$flop ne "" && [llength $members] < $scan_limit} {
+    lappend members $flop
+    set flop [scan_load [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $members] < 4} {
+    error "cts: scan chain $chain traced to [llength $members] flops"
+  }
+
+  set interior [lrange $members 1 end-1]
+  set times    {}
+  set latest   0.0
+  foreach flop $interior {
+    dict set times $flop [arrival [$flop findITerm CLK]]
+    set latest [expr {max($latest, [dict get $times $flop])}]
+  }
+  set keyed {}
+  foreach flop $interior {
+    lassign [$flop getLocation] x y
+    set band [expr {int(($latest - [dict get $times $flop]) / $scan_band)}]
+    set row  [expr {$y / $scan_row}]
+    lappend keyed [list $band $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  set ordered [list [lindex $members 0]]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  lappend ordered [lindex $members end]
+
+  set previous [lindex $ordered 0]
+  foreach flop [lrange $ordered 1 end] {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect [[$previous findITerm QN] getNet]
+    set previous $flop
+  }
+  puts $handle [format "%2d %5d %3d bands" $chain [llength $members] \
+    [expr {int(($latest - [tcl::mathfunc::min {*}[dict values $times]]) / $scan_band) + 1}]]
+}
+close $handle
+
+# Buffers that served only a scan input before the reorder
+set removed 1
+while {$removed} {
+  set removed 0
+  dict for {buffer flag} $scan_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {[$output getITerms] eq [list [$buffer findITerm Y]] && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict unset scan_buffers $buffer
+      set removed 1
+    }
+  }
+}
+estimate_parasitics -placement
 
 # ============================================================================
 # Constraints on the built tree
@@ -151,3 +498,34 @@ report_checks -path_delay max -group_path_count 20 -scenes SS -fields {fanout ca
 report_checks -path_delay min -group_path_count 20 -scenes FF -fields {fanout capacitance slew} \
   > $build/cts_hold.txt
 report_clock_skew > $build/cts_skew.txt
+
+set slow   [sta::find_scene SS]
+set fast   [sta::find_scene FF]
+set handle [open $build/cts_summary.txt w]
+puts $handle [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+puts $handle [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+puts $handle [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+
+set cell_area 0.0
+set cells     0
+set slvt      0
+set delay     0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match HB* [$master getName]]} {
+    incr delay
+  }
+}
+puts $handle [format "%-24s %10.1f um2" "cell area" $cell_area]
+puts $handle [format "%-24s %10d" "cells" $cells]
+puts $handle [format "%-24s %10d" "delay cells" $delay]
+puts $handle [format "%-24s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
+close $handle

@@ -9,20 +9,43 @@ open_stage $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+set block [ord::get_db_block]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2-M7 0.25
+
+set slow [sta::find_scene SS]
+set fast [sta::find_scene FF]
+
+# Figures of one step, appended to the stage summary
+proc summary {step} {
+  set handle [open $::build/route_summary.txt a]
+  puts $handle [format "%-14s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $step \
+    [sta::time_sta_ui [sta::worst_slack_scene $::slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
+  close $handle
+}
+file delete $build/route_summary.txt
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-# Detailed routing starts only from a global route without overflow
+# The reserved M7 tracks are routing obstructions from the floorplan, so
+# the router sees them as blocked capacity. Detailed routing starts only
+# from a global route without overflow.
 if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
   error "route: global routing left overflow, see $build/route_congestion.rpt: $message"
 }
 
 estimate_parasitics -global_routing
+summary "global route"
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
 
 unset_dont_use {HB*_ASAP7_75t_L}
 set hold_margin 10
@@ -43,16 +66,32 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
 
+estimate_parasitics -global_routing
+summary "repaired"
+
+report_checks -path_delay max -group_path_count 20 -scenes SS -fields {fanout capacitance slew} \
+  > $build/route_setup.txt
+report_checks -path_delay min -group_path_count 20 -scenes FF -fields {fanout capacitance slew} \
+  > $build/route_hold.txt
+
+# Detailed routing is worth its hours only on a database that is close to
+# timing, since any later repair reroutes
+set setup_floor -25
+set worst [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+if {$worst < $setup_floor} {
+  error [format "route: setup slack %.1f ps at SS is below %d ps, see %s" $worst $setup_floor $build/route_setup.txt]
+}
+
 # ============================================================================
 # Detailed route
 # ============================================================================
 
+# The kit's LEF has no antenna rules and no diode cell, so there is nothing
+# for repair_antennas to do. check_antennas below confirms it.
 detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer    $top_layer \
-  -output_drc           $build/route_drc.rpt \
+  -output_drc $build/route_drc.rpt \
   -save_guide_updates \
-  -verbose              1
+  -verbose    1
 
 write_db $build/6_route.odb
 
@@ -60,8 +99,18 @@ write_db $build/6_route.odb
 # Reports
 # ============================================================================
 
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -scenes SS -fields {fanout capacitance slew} \
-  > $build/route_setup.txt
-report_checks -path_delay min -group_path_count 20 -scenes FF -fields {fanout capacitance slew} \
-  > $build/route_hold.txt
+check_antennas -report_file $build/route_antennas.rpt
+
+set violations 0
+if {[file exists $build/route_drc.rpt]} {
+  set handle [open $build/route_drc.rpt r]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set handle [open $build/route_summary.txt a]
+puts $handle [format "%-14s %d" "drc markers" $violations]
+close $handle
