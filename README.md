@@ -16,7 +16,7 @@ channel.
 ## Status
 
 RTL, testbench, constraints and the flow through placement are complete at
-full size (`LANES` = 24, 66,111 cells at synthesis). The placed design is
+full size, and the clock-tree stage runs (`LANES` = 24, 66,111 cells at synthesis). The placed design is
 within 7.2 ps of the 1.0 ns period at the slow corner with ideal clocks.
 The RTL is not frozen.
 
@@ -36,9 +36,11 @@ Closed:
 
 Open, and not signed off:
 
-- Clock tree, routing, fill and GDS have not produced a database that this
-  revision lands. A first clock-tree trial put the macros' clock pins
-  300 ps later than their registers and missed hold at FF by 147 ps.
+- The clock tree runs (run r07: setup -6.8 ps at SS, hold +6.5 ps at FF
+  on estimated wires, each macro clocked within 8 ps of its registers), but
+  its clock-pin slew of 175 ps at TT is far above sign-off's 60 ps, and
+  its hold buffers raise utilization to 50.5% (`runs/r04_clock_tree.rst`).
+  Routing, fill and GDS have not finished in this revision.
 - No whole `signoff run` has been made, so hold, IR drop, DRC, LVS,
   antennas, equivalence, crossings and gate-level simulation are unmeasured.
 - The cell count is about a third over the specification's 50,000
@@ -58,7 +60,7 @@ on the abstract SRAM models are estimates.
 | Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | 5dbae50, bench `test=read_latency` |
 | Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +221.9 ps (placed, estimate) | 5dbae50, r06, `scripts/read_path.tcl` |
 | Setup at SS, 5% OCV | 0 ps (signed off routed) | -7.2 ps WNS, -46 ps TNS, placed, ideal clocks | 5dbae50, r06 |
-| Hold at SS and FF | 0 ps | not measured | no clock tree landed |
+| Hold at SS and FF | 0 ps | +6.5 ps at FF after the tree, estimated wires | r07, `runs/r04_clock_tree.rst` |
 | SLVT share | at most 28% of cells | 0.08% (placed) | 5dbae50, r06, `scripts/vt_share.py` |
 | Static IR drop per rail | at most 3% | not measured | no whole sign-off run |
 | Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | 5dbae50, r06, `scripts/check_floorplan.py` |
