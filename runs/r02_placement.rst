@@ -48,6 +48,14 @@ of them to another threshold voltage) and left 20 endpoints short by at
 most 7.2 ps, all in the same aligner cone. The SLVT share is 0.1%, and
 global routing of the placed design has no overflow (M2 31%, M3 39%).
 
+Run r08 is the same stage in continuous integration: ``.ci/run`` on a
+clean clone of commit c9a6cf7 with an empty home folder, which passed in
+31 minutes. Its placement gave -3.5 ps WNS and -6.2 ps TNS with 69,097
+cells, against -7.2 ps and 69,169 cells for r06, although the RTL, SDC and
+flow scripts are the same. r06 was built stage by stage in a working
+folder and r08 from nothing; the cause of the difference has not been
+found, so the repeatability of the placement is an open point.
+
 Not done: the token-end table select could take its own copies of ``base``
 as the rotator does, which would remove the 380 ps tree from the RTL side.
 The global routes of r03 had no overflow (M2 32%, M3 39%, M4 12% usage).

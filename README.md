@@ -17,7 +17,8 @@ channel.
 
 RTL, testbench, constraints and the flow through placement are complete at
 full size, and the clock-tree stage runs (`LANES` = 24, 66,111 cells at synthesis). The placed design is
-within 7.2 ps of the 1.0 ns period at the slow corner with ideal clocks.
+within 3.5 ps of the 1.0 ns period at the slow corner with ideal clocks
+(run r08, the clean-clone CI run of commit c9a6cf7).
 The RTL is not frozen.
 
 Closed:
@@ -45,8 +46,9 @@ Open, and not signed off:
   antennas, equivalence, crossings and gate-level simulation are unmeasured.
 - The cell count is about a third over the specification's 50,000
   (`runs/r01_trial_synthesis.rst`).
-- Setup at SS is 7.2 ps short at placement, in the aligner's token-end
-  select (`runs/r02_placement.rst`).
+- Setup at SS is 3.5 ps short at placement (7.2 ps in an earlier run
+  from the same sources), in the aligner's token-end select
+  (`runs/r02_placement.rst`).
 
 ## Targets and results
 
@@ -59,7 +61,7 @@ on the abstract SRAM models are estimates.
 | Throughput, sustained workload | at least 980 rows per kcycle | 984 | 5dbae50, `make test` (bench `test=workload`) |
 | Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | 5dbae50, bench `test=read_latency` |
 | Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +221.9 ps (placed, estimate) | 5dbae50, r06, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV | 0 ps (signed off routed) | -7.2 ps WNS, -46 ps TNS, placed, ideal clocks | 5dbae50, r06 |
+| Setup at SS, 5% OCV | 0 ps (signed off routed) | -3.5 ps WNS, -6.2 ps TNS, placed, ideal clocks (-7.2 ps in r06) | c9a6cf7, r08 (clean-clone CI) |
 | Hold at SS and FF | 0 ps | +6.5 ps at FF after the tree, estimated wires | r07, `runs/r04_clock_tree.rst` |
 | SLVT share | at most 28% of cells | 0.08% (placed) | 5dbae50, r06, `scripts/vt_share.py` |
 | Static IR drop per rail | at most 3% | not measured | no whole sign-off run |
