@@ -48,3 +48,13 @@ clocks check will fail until the tree's leaf nets are rebuffered. The
 planned 46%, which the outline fixed at RTL freeze must allow for. The
 worst hold paths start at the ``res_data`` pins, whose 0 ps minimum input
 delay meets registers that sit 340 ps into the tree.
+
+Run r09 is ``make route`` on the tree of r07 (commit 1c447c8), 8 threads.
+Global routing on M2 to M7, with the reserved M7 tracks blocked, ended with
+no overflow (28.8% of the capacity used, 874 mm of wire). On global-route
+parasitics the setup slack at SS was -78.0 ps (TNS -5,989 ps) and the hold
+slack at FF +4.0 ps; repair on those parasitics brought them to +0.1 ps
+setup (TNS 0) and +10.0 ps hold (``route_summary.txt``). Detailed routing
+was in its first iteration, at half the nets with 7,247 violations still to
+clean, when this record was written; its result is not part of this
+revision.

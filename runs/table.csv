@@ -7,3 +7,4 @@ r05,ba501c1,placement,24,69170,,-81.3,-4931.5,,,,r02_placement.rst
 r06,5dbae50,placement,24,69169,,-7.2,-45.8,,0,,r02_placement.rst
 r07,1c447c8,cts,24,80562,11963,-6.8,-10.9,6.5,,,r04_clock_tree.rst
 r08,c9a6cf7,placement (clean-clone CI),24,69097,,-3.5,-6.2,,,,r02_placement.rst
+r09,1c447c8,global route + repair,24,,,0.1,0.0,10.0,0,,r04_clock_tree.rst

@@ -41,7 +41,9 @@ Open, and not signed off:
   on estimated wires, each macro clocked within 8 ps of its registers), but
   its clock-pin slew of 175 ps at TT is far above sign-off's 60 ps, and
   its hold buffers raise utilization to 50.5% (`runs/r04_clock_tree.rst`).
-  Routing, fill and GDS have not finished in this revision.
+  Global routing has no overflow, and repair on its parasitics gives
+  +0.1 ps setup and +10.0 ps hold (run r09); detailed routing, fill and
+  GDS have not finished in this revision.
 - No whole `signoff run` has been made, so hold, IR drop, DRC, LVS,
   antennas, equivalence, crossings and gate-level simulation are unmeasured.
 - The cell count is about a third over the specification's 50,000
