@@ -9,17 +9,18 @@ with 16 register-file macros.
 
 ![Placed design](runs/layout_placed.png)
 
-The placed design (run r06, commit 5dbae50): segment buffer macros on the west edge,
-staging array macros on the east edge, each pair facing its shared pin
-channel.
+The placed design (run r06, commit 5dbae50): segment buffer macros on the
+west edge, staging array macros on the east edge, each pair facing its
+shared pin channel.
 
 ## Status
 
 RTL, testbench, constraints and the flow through placement are complete at
-full size, and the clock-tree stage runs (`LANES` = 24, 66,111 cells at synthesis). The placed design is
-within 3.5 ps of the 1.0 ns period at the slow corner with ideal clocks
-(run r08, the clean-clone CI run of commit c9a6cf7).
-The RTL is not frozen.
+full size (`LANES` = 24, 66,111 cells at synthesis), and the clock-tree
+stage runs. The placed design is within 3.5 ps of the 1.0 ns period at the
+slow corner with ideal clocks (run r08, the clean-clone CI run of commit
+c9a6cf7). Each figure below names the commit and run that produced it. The
+RTL is not frozen, and the design is not signed off.
 
 Closed:
 
