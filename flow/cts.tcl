@@ -73,11 +73,20 @@ estimate_parasitics -placement
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Latest arrival of the clock edge at a pin at the slow corner, in ps
+# Latest arrival of the clock edge at a pin at the slow corner, and the
+# earliest at the fast corner, in ps
 sta::set_cmd_scene [sta::find_scene SS]
 proc arrival {iterm} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [sta::get_property $pin arrival_max_rise]
+}
+
+proc fast_arrival {iterm} {
+  sta::set_cmd_scene [sta::find_scene FF]
+  set pin  [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set time [sta::get_property $pin arrival_min_rise]
+  sta::set_cmd_scene [sta::find_scene SS]
+  return $time
 }
 
 # Registers within a few cells of a group of macro pins, upstream of its
@@ -361,10 +370,12 @@ close $handle
 # Placement stitched each chain along a serpentine before the tree existed,
 # so neighbours on a chain can sit under leaves 80 ps apart, and a shift from
 # an early flop into a late one fails hold at SI. Inside each chain the flops
-# are reordered from the latest clock to the earliest in bands of similar
-# arrival, each band along the serpentine again. The first and last flop of
-# every chain keep their places, so the chain list from placement holds.
-set scan_band  20.0
+# are reordered from the latest clock to the earliest at the fast corner, in
+# bands of similar arrival, each band along the serpentine again. Narrow
+# bands cost about 4% more wire and halve the hold buffers on SI. The first
+# and last flop of every chain keep their places, so the chain list from
+# placement holds.
+set scan_band  2.0
 set scan_row   [expr {round(5.4 * $dbu)}]
 set scan_limit 5000
 
@@ -410,7 +421,7 @@ for {set chain 0} {$chain < 24} {incr chain} {
   set times    {}
   set latest   0.0
   foreach flop $interior {
-    dict set times $flop [arrival [$flop findITerm CLK]]
+    dict set times $flop [fast_arrival [$flop findITerm CLK]]
     set latest [expr {max($latest, [dict get $times $flop])}]
   }
   set keyed {}
@@ -467,9 +478,11 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-# HB delay cells serve hold repair only
+# HB delay cells serve hold repair only. The margin covers the change from
+# placement to routed parasitics. A margin of 10 ps would double the hold
+# buffers, most of them on scan inputs that shift between flops of one leaf.
 unset_dont_use {HB*_ASAP7_75t_L}
-set hold_margin 10
+set hold_margin 5
 
 repair_design
 repair_timing -setup -repair_tns 100

@@ -47,8 +47,9 @@ summary "global route"
 # Repair on global-route parasitics
 # ============================================================================
 
+# Hold margin as after the tree
 unset_dont_use {HB*_ASAP7_75t_L}
-set hold_margin 10
+set hold_margin 5
 
 repair_design
 repair_timing -setup -repair_tns 100
