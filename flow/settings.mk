@@ -7,10 +7,11 @@
 LANES         ?= 24
 
 # Core utilization as signoff counts it (cells, taps and macros over the
-# core), and the share of cell area that placement repair adds to the
-# synthesized and scan-swapped netlist, measured on the trial placement
+# core), and the share of cell area that placement, the clock tree and
+# their repair add to the synthesized and scan-swapped netlist, measured on
+# the routed design of run r10
 UTIL          ?= 46
-REPAIR_GROWTH ?= 2
+REPAIR_GROWTH ?= 12
 
 # Core width in um; empty sizes the core from UTIL
 CORE_WIDTH    ?=

@@ -27,13 +27,27 @@ foreach macro $macros {
 read_slang -D SYNTHESIS --top $design -G LANES=$lanes {*}$blackboxes {*}$files
 hierarchy -check -top $design
 
+# The RTL puts keep on the signals of its duplicate registers, where
+# opt_merge never looks, so the flops that drive them get it as well.
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
+# Arrays become flops before port widening can pack several words into one
+# wide word, so each flop keeps the name of its own element.
+memory -nowiden
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
 synth -flatten -top $design -run :fine
-synth -top $design -run fine:check
-opt -purge
+synth -top $design -run fine:check -noabc
+
+# ABC proves a few never-reset flops constant (ring entry bits), and a plain
+# opt would then delete them although the RTL holds their power-up value
+# until the first write, so the passes after it run with -keepdc.
+abc
+opt -fast -keepdc
+opt -purge -keepdc
 
 # Registers take the name of the signal they hold
 splitnets
