@@ -21,7 +21,7 @@ export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
 SETUP    := flow/setup.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci signoff own-checks eco clean FORCE
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci bumps signoff own-checks eco clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -160,10 +160,10 @@ SIGNOFF_CFG  := signoff/flumendosa.toml
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 test:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_CHECKS) --out $(BUILD)/signoff_test
+	$(SIGNOFF) run $(SIGNOFF_CFG) -D build=$(BUILD) --only $(CI_CHECKS) --out $(BUILD)/signoff_test
 
 early: $(BUILD)/4_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CFG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros
 # and unconnected supplies, one mode at a time
@@ -177,10 +177,20 @@ check-placed: $(BUILD)/4_place.odb
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Feed points of the drop analysis under the chip's bumps, from the power
+# grid. The generated file is committed; a changed outline rewrites it.
+bumps: $(BUILD)/3_pdn.odb
+	$(OPENROAD) -python -exit scripts/bump_sources.py $< signoff/bumps.toml
+
 # The whole rebuild to GDS, the sign-off command and every own check. A
 # failing check does not stop the others; the target fails at the end.
-signoff: $(BUILD)/final.gds
-	-$(SIGNOFF) run $(SIGNOFF_CFG) --out $(BUILD)/signoff_full; echo $$? > $(BUILD)/signoff_full.status
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD)/final.gds bumps
+	-$(SIGNOFF) run $(SIGNOFF_CFG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; echo $$? > $(BUILD)/signoff_full.status
 	$(MAKE) own-checks
 	@test "$$(cat $(BUILD)/signoff_full.status)" = 0 || { echo "FAIL signoff run, see $(BUILD)/signoff_full"; exit 1; }
 

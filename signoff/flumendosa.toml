@@ -3,14 +3,18 @@
 # Sign-off configuration of the flumendosa block
 # ============================================================================
 
-include = "signoff/flumendosa.limits.toml"
+include = ["signoff/flumendosa.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 patience = 4
 
+# The build folder; make passes its own with -D build=FOLDER
+[vars]
+build = "build/flumendosa"
+
 [files]
-synth = "build/flumendosa/1_synth.v"
-odb   = "build/flumendosa/final.odb"
-gds   = "build/flumendosa/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ============================================================================
 # Macros
@@ -45,3 +49,44 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.sync_n", "u_core_reset_in_reg.sync_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.sync_n", "u_reg_reset_in_core.sync_n"]
+modes  = ["func"]
+reason = "register reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.core_ack", "u_reg_port.control_toggle"]
+reason = "level handshake of a register access in both directions, and the toggle that announces a CONTROL write"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_write", "u_reg_port.access_address"]
+to     = ["u_reg_port.core_write", "u_reg_port.core_address"]
+reason = "held by the register side while the request is high, copied once when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_rdata"]
+to     = ["reg_rdata"]
+reason = "held by the core until the next access, taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.limit"]
+to     = ["egress_limit"]
+reason = "held in the register file, copied when the synchronized CONTROL toggle changes"
