@@ -218,7 +218,7 @@ def check_settings(check, setup, floorplan, make, limits):
                f"{make.get('UTIL')} %")
 
 
-def check_outline(check, block, dbu):
+def check_outline(check, block, dbu, make):
     core = block.getCoreArea()
     die = block.getDieArea()
     aspect = core.dy() / core.dx()
@@ -235,8 +235,16 @@ def check_outline(check, block, dbu):
             continue
         area += master.getWidth() * master.getHeight()
     utilization = 100.0 * area / (core.dx() * core.dy())
-    check.item("outline:utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-               f"{utilization:.1f} % (cells, taps and macros over the core), target {UTILIZATION_PCT:.0f} %")
+
+    # Before the clock tree the design still lacks the growth that the
+    # floorplan reserves for the tree and its repair
+    target = UTILIZATION_PCT
+    stage = "after the clock tree"
+    if not any(inst.getName().startswith("clkbuf_") for inst in block.getInsts()):
+        target = UTILIZATION_PCT / (1.0 + float(make.get("REPAIR_GROWTH", "nan")) / 100.0)
+        stage = "placed, before the growth of the tree and repair"
+    check.item("outline:utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+               f"{utilization:.1f} % (cells, taps and macros over the core), target {target:.1f} % {stage}")
 
 
 def pin_side(master):
@@ -639,7 +647,7 @@ def main():
             raise RuntimeError(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
 
         check_settings(check, setup, floorplan, make, limits)
-        check_outline(check, block, dbu)
+        check_outline(check, block, dbu, make)
         check_macros(check, block, dbu)
         check_pins(check, block, table, dbu)
         check_layers(check, block, tech, limits)
