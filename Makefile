@@ -21,7 +21,7 @@ export THREADS BUILD LANES UTIL REPAIR_GROWTH CORE_WIDTH DESIGN_FILES
 SETUP    := flow/setup.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci bumps signoff own-checks eco clean FORCE
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check-placed early test ci picture bumps signoff own-checks eco clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -176,6 +176,10 @@ check-placed: $(BUILD)/4_place.odb
 	  grep -q '^check_placed: PASS' $(BUILD)/check_placed_$$mode.log || exit 1; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Picture of the finished layout
+picture: $(BUILD)/final.gds
+	DATABASE=$(BUILD)/final.odb IMAGE=$(BUILD)/final.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 
 # Feed points of the drop analysis under the chip's bumps, from the power
 # grid. The generated file is committed; a changed outline rewrites it.
