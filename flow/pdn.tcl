@@ -108,7 +108,11 @@ foreach box $reserved {
 # ============================================================================
 
 # M7 keeps only the stubs under an M8 strap of the same net, and the vias on
-# them. The rest of each M7 strap, and its vias to M6, are removed.
+# them. The rest of each M7 strap, and its vias to M6, are removed. pdngen
+# fills the whole M8 width with V7 cuts, which leaves the end cuts 4 nm of M7
+# where the deck asks for 11 nm on two opposite sides (V7.M7.EN.1), so each
+# stub overhangs its M8 strap at both ends.
+set m7_overhang [expr {round(0.024 * $dbu)}]
 set m6_layer [$tech findLayer M6]
 set m8_layer [$tech findLayer M8]
 
@@ -148,8 +152,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       foreach band $bands {
-        set low  [expr {max([$box yMin], [lindex $band 0])}]
-        set high [expr {min([$box yMax], [lindex $band 1])}]
+        set low  [expr {max([$box yMin], [lindex $band 0] - $m7_overhang)}]
+        set high [expr {min([$box yMax], [lindex $band 1] + $m7_overhang)}]
         if {$low < $high} {
           odb::dbSBox_create $swire $m7_layer [$box xMin] $low [$box xMax] $high STRIPE
         }
