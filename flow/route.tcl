@@ -88,7 +88,8 @@ if {$worst < $setup_floor} {
 # ============================================================================
 
 # The kit's LEF has no antenna rules and no diode cell, so there is nothing
-# for repair_antennas to do. check_antennas below confirms it.
+# for repair_antennas to do. check_antennas is left to sign-off, since on
+# this design it ran for over 25 minutes on one thread.
 detailed_route \
   -output_drc $build/route_drc.rpt \
   -save_guide_updates \
@@ -99,8 +100,6 @@ write_db $build/6_route.odb
 # ============================================================================
 # Reports
 # ============================================================================
-
-check_antennas -report_file $build/route_antennas.rpt
 
 set violations 0
 if {[file exists $build/route_drc.rpt]} {
