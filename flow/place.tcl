@@ -251,8 +251,14 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 repair_tie_fanout -separation 5 -max_fanout 16 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 -max_fanout 16 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# scan_en reaches every scan flop. Held constant by the functional case
+# analysis, its net would be left to the port's own driver (400 ns of slew
+# at the SE pins), so the case analysis is lifted while the nets are
+# repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair at SS on the placed wires. The slow corner is the one the
 # specification signs; hold waits for the clock tree.

@@ -13,5 +13,6 @@ LANES         ?= 24
 UTIL          ?= 46
 REPAIR_GROWTH ?= 12
 
-# Core width in um; empty sizes the core from UTIL
-CORE_WIDTH    ?=
+# Core width in um, frozen at RTL freeze from the routed area of run r11
+# (scripts/outline.py); empty sizes the core from UTIL
+CORE_WIDTH    ?= 148.5

@@ -22,6 +22,7 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE = 2.0
+TREE_GROWTH_PCT = 7.3
 HALO_UM = 2.0
 CHANNEL_UM = (15.0, 17.0)
 BANKS = 8
@@ -107,7 +108,8 @@ def driver_of(net):
 
 def through_buffers(net):
     """The net before any buffers and inverters that drive it."""
-    for _ in range(64):
+    # repair_design buffers scan_en as chains of up to about 80 stages
+    for _ in range(1000):
         driver = driver_of(net)
         if driver is None or not PASS_THROUGH.match(driver.getMaster().getName()):
             return net
@@ -224,6 +226,10 @@ def check_outline(check, block, dbu, make):
     aspect = core.dy() / core.dx()
     check.item("outline:aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, {aspect:.3f}")
+    frozen = make.get("CORE_WIDTH", "")
+    if frozen:
+        check.item("outline:frozen", abs(core.dx() / dbu - float(frozen)) < 1.0 / dbu,
+                   f"core width {core.dx() / dbu:.3f} um, frozen at {float(frozen):.3f} um")
     inside = die.xMin() <= core.xMin() and die.yMin() <= core.yMin() \
         and core.xMax() <= die.xMax() and core.yMax() <= die.yMax()
     check.item("outline:core", inside, f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
@@ -236,12 +242,12 @@ def check_outline(check, block, dbu, make):
         area += master.getWidth() * master.getHeight()
     utilization = 100.0 * area / (core.dx() * core.dy())
 
-    # Before the clock tree the design still lacks the growth that the
-    # floorplan reserves for the tree and its repair
+    # Before the clock tree the design still lacks the growth of the tree
+    # and its repair, 7.3% from placement to the routed design in run r11
     target = UTILIZATION_PCT
     stage = "after the clock tree"
     if not any(inst.getName().startswith("clkbuf_") for inst in block.getInsts()):
-        target = UTILIZATION_PCT / (1.0 + float(make.get("REPAIR_GROWTH", "nan")) / 100.0)
+        target = UTILIZATION_PCT / (1.0 + TREE_GROWTH_PCT / 100.0)
         stage = "placed, before the growth of the tree and repair"
     check.item("outline:utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                f"{utilization:.1f} % (cells, taps and macros over the core), target {target:.1f} % {stage}")
@@ -449,35 +455,24 @@ def check_layers(check, block, tech, limits):
 
 
 def wire_shapes(wire):
-    """(layer, x low, x high) of every segment, via pad and patch of a signal wire."""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    point = None
+    """(layer, x low, x high) of every segment, via box and patch of a signal wire."""
     shapes = []
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-            point = None
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            current = decoder.getPoint()
-            if point is not None and layer is not None:
-                half = layer.getWidth() // 2
-                shapes.append((layer, min(point[0], current[0]) - half, max(point[0], current[0]) + half))
-            point = current
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
-            if point is not None:
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                # The binding cannot fill a via's boxes from a wire shape,
+                # so they are offset from the via's own
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                x = shape.getViaXY()[0]
                 for box in via.getBoxes():
-                    shapes.append((box.getTechLayer(), point[0] + box.xMin(), point[0] + box.xMax()))
-            layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
-        elif opcode == odb.dbWireDecoder.RECT and point is not None:
-            rect = decoder.getRect()
-            shapes.append((layer, point[0] + rect[0], point[0] + rect[2]))
+                    shapes.append((box.getTechLayer(), x + box.xMin(), x + box.xMax()))
+            else:
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.xMax()))
     return shapes
 
 
@@ -551,7 +546,7 @@ def check_scan(check, block):
         if not inst.getMaster().getName().startswith("ICG"):
             continue
         net = inst.findITerm("SE").getNet()
-        driver = driver_of(net) if net is not None else None
+        driver = driver_of(through_buffers(net)) if net is not None else None
         if driver is None:
             gate_misses.append(inst.getName())
             continue
