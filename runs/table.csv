@@ -8,3 +8,6 @@ r06,5dbae50,placement,24,69169,,-7.2,-45.8,,0,,r02_placement.rst
 r07,1c447c8,cts,24,80562,11963,-6.8,-10.9,6.5,,,r04_clock_tree.rst
 r08,c9a6cf7,placement (clean-clone CI),24,69097,,-3.5,-6.2,,,,r02_placement.rst
 r09,1c447c8,global route + repair,24,,,0.1,0.0,10.0,0,,r04_clock_tree.rst
+r10,d4b2327,detailed route (stopped),24,77681,11670,0.1,0.0,5.0,0,19945,r05_first_full_pass.rst
+r11,820f792,signoff (routed GDS),24,78182,11777,-1.6,-1.6,-5.4,0,63,r05_first_full_pass.rst
+r12,47c76ae,placement (scan_en repaired),24,70951,,-1.7,-6.2,,,,r05_first_full_pass.rst
