@@ -358,8 +358,19 @@ Core width                        135.0 um      square root of 29,170 / 1.6
 Core height                       216.0 um      1.6 x 135.0 um
 ================================  ============  ===============================
 
-The outline is fixed at RTL freeze from the measured area. The measured
-outline, area and utilization are given in the README's results table.
+The outline was fixed at RTL freeze from the routed area of run r11, which
+counted 15,896 um2 of cells and macros and 153 um2 of taps. A core of exactly
+46% would be 147.67 x 236.28 um. The height is a whole number of M6 strap
+pitches, so it is rounded to 44 x 5.4 um, which gives the frozen outline in
+the table below (``CORE_WIDTH`` in the flow settings).
+
+================  ======================  ============
+Quantity          Size                    Area
+================  ======================  ============
+Core              148.50 x 237.60 um      35,284 um2
+Die               152.82 x 241.92 um      36,970 um2
+Utilization       45.5% in run r11
+================  ======================  ============
 
 7.2 Macro placement
 -------------------
@@ -442,10 +453,18 @@ The pin order for both neighbours is generated from one table.
 7.5 Clock distribution
 ----------------------
 
-Both clocks enter at the north edge. The ``clk`` tree serves every core flop
-and the 32 clock pins of the macros, and the gated branches of section 5.3
-hang below the clock gates. The ``reg_clk`` tree serves only the register file
-and its half of the crossings. Port budgets count from the mean clock arrival
+Both clocks enter at the north edge, where a buffer beside the ``clk`` pin
+drives the wire to the root. The ``clk`` tree serves every core flop, and the
+gated branches of section 5.3 hang below the clock gates. The ``reg_clk`` tree
+serves only the register file and its half of the crossings.
+
+The 32 macro clock pins are taken off the net while the tree is built, since
+the tree builder would give them a tree of their own, clocked well ahead of
+the flops. Each pin is then driven by a short buffer chain from the tree net
+whose arrival best matches the mean arrival at the registers that feed and
+capture that macro, less 60 ps. The lead meets the macros' 50 ps input hold
+without a hold buffer on every input, and the macros' read paths have over
+500 ps to spare. Port budgets count from the mean clock arrival
 at the registers, so skew and insertion delay are measured by the project's
 own check rather than absorbed into the budgets.
 
@@ -513,8 +532,12 @@ Chain length        1,000 flops at most
 Shift clock         100 MHz, both clocks
 ==================  =====================  =========================================
 
-No chain ends on the first stage of a synchronizer. The macros are not
-scanned, and their inputs and outputs are registered by scan flops in the
+No chain ends on the first stage of a synchronizer. Chains are stitched by
+location after placement. Once the clock tree is built, the flops of each
+chain are reordered from the latest clock arrival at the fast corner to the
+earliest, in bands of 2 ps, so that a shift never passes from an early flop
+into a late one. The first and last flop of each chain keep their places.
+The macros are not scanned, and their inputs and outputs are registered by scan flops in the
 channels. ``scan_out`` is tied to 0 in the RTL and driven after scan
 insertion.
 
@@ -611,6 +634,9 @@ Row write bound                     testbench                       every row in
 13 RTL freeze
 =============
 
-``LANES`` is set to 24 from the trial synthesis run, and ROW_LATENCY stays at
-24 cycles, which leaves the margin of section 11.2. At RTL freeze the outline
-is fixed from the measured area at 46% and joins the sign-off limits.
+The RTL is frozen at ``LANES`` = 24, set from the trial synthesis run, with
+ROW_LATENCY at 24 cycles, which leaves the margin of section 11.2. The frozen
+RTL gives 68,711 cells at synthesis and 78,182 placed cells in the routed
+design of run r11. From the freeze on, the RTL changes only for a reason from
+a report, a review finding or a failing test, and the run record names that
+reason. The outline is frozen at the same point (section 7.1).

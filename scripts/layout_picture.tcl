@@ -22,4 +22,4 @@ foreach name {VDD VSS} {
   }
 }
 
-save_image -web -width 1000 $::env(IMAGE)
+save_image -web -width 600 $::env(IMAGE)

@@ -7,78 +7,102 @@ engine, holds them in a 128-row staging array, and recompresses the reduced
 rows for egress. It is one flat level, `flumendosa`, in ASAP7 at 1.0 GHz,
 with 16 register-file macros.
 
-![Placed design](runs/layout_placed.png)
+![Routed design](runs/layout_routed.png)
 
-The placed design (run r06, commit 5dbae50): segment buffer macros on the
-west edge, staging array macros on the east edge, each pair facing its
-shared pin channel.
+The routed design of run r11 (supply straps hidden): segment buffer macros
+on the west edge, staging array macros on the east edge, each pair facing
+its shared pin channel, the expander in the upper half and the recompressor
+in the lower half.
 
 ## Status
 
-RTL, testbench, constraints and the flow through placement are complete at
-full size (`LANES` = 24, 66,111 cells at synthesis), and the clock-tree
-stage runs. The placed design is within 3.5 ps of the 1.0 ns period at the
-slow corner with ideal clocks (run r08, the clean-clone CI run of commit
-c9a6cf7). Each figure below names the commit and run that produced it. The
-RTL is not frozen, and the design is not signed off.
+The design has been taken once through every stage at full size (`LANES`
+= 24) and signed off as a whole, and it is not signed off. Run r11 (flow of
+commit 820f792, 8 threads) gave a routed, scan-inserted GDS with no router
+violation, and the whole `signoff run` on it passed 24 checks and failed
+four: slack, electrical, ir and drc. Each miss is in `signoff/pending` with
+its figure and in `runs/r05_first_full_pass.rst`. The figures below come
+from that run unless a row names another. Later commits add the fixes listed
+under Open, which have not yet been run to GDS.
+
+The RTL is frozen at `LANES` = 24 and 68,711 cells at synthesis. From now on
+it changes only for a reason from a report, a review finding or a failing
+test. The outline is frozen from the routed area of r11: core 148.50 x
+237.60 um (35,284 um2), die 152.82 x 241.92 um (36,970 um2), 45.5%
+utilization as sign-off counts it.
 
 Closed:
 
 - Specification, interface and design review (findings R1 to R10 and three
   later cases S1 to S3) in `doc/`, and the Python reference model with 37
   tests in `model/`.
-- All ten testbench runs pass under `signoff` (bench, coverage and mutants
-  pass their bars). Surviving mutants and why no port shows them are in
-  `tb/mutants.rst`.
-- Floorplan, power grid to M9, pin table, scan swap and stitching
-  (24 chains), placement with no global-route overflow.
-- Own checks: floorplan and scan targets, placed-design gate, staging read
-  path, SLVT share, reserved M7 tracks, four-state reset simulation and
-  scan shift simulation, each seen to fail on a bad input.
+- All ten testbench runs pass under `signoff` on the RTL and, in `gatesim`,
+  on the synthesized and final netlists. Coverage is 99.8% of lines and
+  99.7% of branches, and the mutant score 27 of 30 and 16 of 20 in control
+  (`tb/mutants.rst` gives the survivors).
+- Equivalence of the final netlist with the synthesized one, and with the
+  RTL register by register (124 of 48,185 points rest on random cycles).
+- Scan: 24 chains stitched by location, none over 1,000 flops, none ending
+  on a synchronizer, each chain reordered by clock arrival after the tree;
+  the shift simulation passes on the final netlist.
+- Clock trees on `clk` and `reg_clk` with every macro clock pin on the
+  register tree, clock-pin slew 41.6 ps at TT and port skew 42.5 ps
+  (sign-off `clocks`).
+- Routing on M2 to M7 with no router violation, open or short, nothing on
+  the reserved M7 tracks, LVS by trace, crossings, constraints and
+  exceptions.
+- Own checks in `make signoff`: reset four-state simulation, scan shift,
+  farthest-bank read path, SLVT share, clock report, reserved M7 tracks,
+  floorplan and scan targets, each seen to fail on a bad input
+  (`runs/r03_own_checks.rst`, `runs/r05_first_full_pass.rst`).
 
 Open, and not signed off:
 
-- The clock tree runs (run r07: setup -6.8 ps at SS, hold +6.5 ps at FF
-  on estimated wires, each macro clocked within 8 ps of its registers), but
-  its clock-pin slew of 175 ps at TT is far above sign-off's 60 ps, and
-  its hold buffers raise utilization to 50.5% (`runs/r04_clock_tree.rst`).
-  Global routing has no overflow, and repair on its parasitics gives
-  +0.1 ps setup and +10.0 ps hold (run r09); detailed routing, fill and
-  GDS have not finished in this revision.
-- No whole `signoff run` has been made, so hold, IR drop, DRC, LVS,
-  antennas, equivalence, crossings and gate-level simulation are unmeasured.
-- The cell count is about a third over the specification's 50,000
-  (`runs/r01_trial_synthesis.rst`).
-- Setup at SS is 3.5 ps short at placement (7.2 ps in an earlier run
-  from the same sources), in the aligner's token-end select
-  (`runs/r02_placement.rst`).
+- Setup at SS is 1.6 ps short on one egress path, and hold at FF 5.4 ps
+  short on 101 endpoints in both modes (run r11). A timing ECO on the
+  routed database (`make eco`) has not been run.
+- 14,939 pins broke the 320 ps slew limit in r11, because `scan_en` was
+  left on its port. Placement now buffers that net (run r12, placement
+  only); the tree, routing and sign-off of that change are open.
+- Static IR drop is 6.7% on VDD and 9.0% on VSS at the edge macros against
+  3%, with the bump feeds of the integration notes. The grid to the macros
+  needs strengthening. The locked macro powers are added by sign-off to the
+  5.5 mW per macro that the register files' Liberty already gives, so the
+  run counts 152 mW of macros against the specification's 64 mW.
+- DRC: 63 V7 enclosure markers on the M7 power landings in r11. The power
+  grid script now fixes them (clean in a test stream of the same windows),
+  not yet in a full run.
+- The cell count is 68,711 at synthesis and 78,182 placed, against the
+  specification's planned 50,000 (`runs/r01_trial_synthesis.rst`).
+- The hand-off views (LEF abstract, Liberty, SPEF) have no make target yet.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the commit and run that produced it. Figures that rest
-on the abstract SRAM models are estimates.
+measured figure, with the run that produced it. Figures that rest on the
+abstract SRAM models are estimates.
 
-| Target | Limit | Result | Commit, run |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 980 rows per kcycle | 984 | 5dbae50, `make test` (bench `test=workload`) |
-| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | 5dbae50, bench `test=read_latency` |
-| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +221.9 ps (placed, estimate) | 5dbae50, r06, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV | 0 ps (signed off routed) | -3.5 ps WNS, -6.2 ps TNS, placed, ideal clocks (-7.2 ps in r06) | c9a6cf7, r08 (clean-clone CI) |
-| Hold at SS and FF | 0 ps | +6.5 ps at FF after the tree, estimated wires | r07, `runs/r04_clock_tree.rst` |
-| SLVT share | at most 28% of cells | 0.08% (placed) | 5dbae50, r06, `scripts/vt_share.py` |
-| Static IR drop per rail | at most 3% | not measured | no whole sign-off run |
-| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | 5dbae50, r06, `scripts/check_floorplan.py` |
-| Reserved M7 tracks | nothing of the block | 761 tracks, 0 shapes on them | 5dbae50, r06, `scripts/m7_reserved.py` |
-| Utilization | 46% | 46.2% (placed) | 5dbae50, r06 |
-| Cells | about 50,000 planned, 100,000 limit | 66,111 at synthesis, 69,169 placed | 5dbae50, r06 |
-| Scan chains | at most 1,000 flops each | 23 of 621 to 622 on `clk`, 1 of 136 on `reg_clk` | 5dbae50, r06 |
-| Coverage | 90% of lines and branches | passed | 5dbae50, `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | c9a6cf7, `make test` in a clean clone |
-| DRC, LVS, antennas | clean | not run | no routed database |
+| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r11 sign-off (bench `test=workload`) |
+| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r11 sign-off (bench `test=read_latency`) |
+| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +151.6 ps at SS (estimate) | r11, `scripts/read_path.tcl` |
+| Setup at SS, 5% OCV, extracted | 0 ps | -1.6 ps WNS, -1.6 ps TNS (estimate) | r11 sign-off |
+| Hold at SS and FF | 0 ps | +8.0 ps at SS, -5.4 ps at FF on 101 endpoints (estimate) | r11 sign-off |
+| SLVT share | at most 28% of cells | 0.38% | r11, `scripts/vt_share.py` |
+| Static IR drop per rail | at most 3% | 6.7% VDD, 9.0% VSS (estimate) | r11 sign-off |
+| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r11 sign-off `macros`, `scripts/check_floorplan.py` |
+| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 5,546 M7 shapes on them | r11, `scripts/m7_reserved.py` |
+| Utilization, frozen outline | 46% | 45.5%, core 148.50 x 237.60 um | r11 sign-off |
+| Cells | about 50,000 planned, 100,000 limit | 68,711 at synthesis, 78,182 placed | r11 |
+| Scan chains | at most 1,000 flops each | 23 of 639 to 640 on `clk`, 1 of 136 on `reg_clk` | r11, `scripts/check_floorplan.py` |
+| Clock skew and insertion, `clk` | measured | 169 ps spread, 262 to 432 ps at SS | r11, `scripts/clock_report.tcl` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r11 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r11 sign-off |
+| DRC, LVS, antennas | clean | 63 DRC markers (V7 enclosure); LVS by trace clean; no antenna rules in the kit | r11 sign-off |
 
-Every figure is from the run named; the macros' timing rests on their
-typical-only abstract view, so timing figures are estimates.
+The macros' timing and power rest on their typical-only abstract views, so
+the timing, power and drop figures are estimates.
 
 ## Building and testing
 
@@ -101,13 +125,19 @@ layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
 placed database.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
-`finish` (fill and GDS), `eco` (timing repair on the routed database with
-the sign-off parasitics) and `signoff` (the whole rebuild, the sign-off
-command and every own check). The clock-tree, routing, finish and ECO
-scripts have not yet produced a database that this revision lands, and
-`make eco` and `make signoff` have not been run. Each stage saves `build/flumendosa/<n>_<stage>.odb`
-and reruns only when the content of its inputs changes. `THREADS` (default
-8) and `LANES` (default 24, `flow/settings.mk`) are make variables.
+`finish` (fill, DEF, netlist and GDS), `picture` (the layout picture),
+`bumps` (the drop analysis's feed points in `signoff/bumps.toml`, generated
+from the power grid), `eco` (timing repair on the routed database with the
+sign-off parasitics) and `signoff` (the whole rebuild to GDS, the whole
+`signoff run` and every own check; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`). `make eco` has not been run, and `make signoff` has
+not been run as one command: run r11 ran its stages, the sign-off command
+and the own checks one after another, with the finish stage started by hand
+after the routing stage had written its database. Each stage saves
+`build/flumendosa/<n>_<stage>.odb` and reruns only when the content of its
+inputs changes. `THREADS` (default 8), `BUILD` and `LANES` (default 24,
+`flow/settings.mk`) are make variables, and the figures in this file come
+from runs at 8 threads.
 
 ## Repository
 
@@ -119,7 +149,7 @@ and reruns only when the content of its inputs changes. `THREADS` (default
 | `model/` | Python reference model of expansion and recompression, with its tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Tcl flow scripts by stage, settings, generated pin table |
-| `scripts/` | own checks and the pin table generator |
+| `scripts/` | own checks, the pin table and bump point generators, the outline calculator and the layout picture |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
