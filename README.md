@@ -17,7 +17,7 @@ in the lower half.
 ## Status
 
 The design has been taken once through every stage at full size (`LANES`
-= 24) and signed off as a whole, and it is not signed off. Run r11 (flow of
+= 24) and through a whole sign-off run. It is not signed off. Run r11 (flow of
 commit 820f792, 8 threads) gave a routed, scan-inserted GDS with no router
 violation, and the whole `signoff run` on it passed 24 checks and failed
 four: slack, electrical, ir and drc. Each miss is in `signoff/pending` with
