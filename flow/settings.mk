@@ -8,8 +8,8 @@ LANES         ?= 24
 
 # Core utilization as signoff counts it (cells, taps and macros over the
 # core), and the share of cell area that placement, the clock tree and
-# their repair add to the synthesized and scan-swapped netlist, measured on
-# the routed design of run r10
+# their repair add to the synthesized and scan-swapped netlist, measured
+# after the tree and global-route repair of run r10
 UTIL          ?= 46
 REPAIR_GROWTH ?= 12
 

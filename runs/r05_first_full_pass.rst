@@ -56,8 +56,8 @@ on the new netlist passed::
 
 The netlist grew from 66,111 to 68,711 cells at synthesis. ``REPAIR_GROWTH``
 was set from 2% to 12%, the growth from the synthesized and scan-swapped
-area to the routed area measured in r10, so that the core is sized for 46%
-after routing rather than at placement.
+area to the area after r10's tree and global-route repair, so that the core
+is sized for 46% after routing rather than at placement.
 
 3 Run r11
 =========
