@@ -203,3 +203,7 @@ both modes, ``check_floorplan.py`` passed, and ``signoff run --early`` on
 the placed database passed. The run stopped at placement, so its clock
 tree, routing and sign-off are open.
 
+The clean-clone CI run of commit 257a40b (``.ci/run`` with an empty HOME)
+placed the same design, 70,951 cells at 43.2% with -1.7 ps WNS and -6.2 ps
+TNS, and passed in 18.7 minutes.
+

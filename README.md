@@ -122,7 +122,8 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply fails it), `scripts/check_floorplan.py` (utilization,
 keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
-placed database.
+placed database. In a clean clone of commit 257a40b with an empty HOME,
+`.ci/run` passed in 18.7 minutes.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `finish` (fill, DEF, netlist and GDS), `picture` (the layout picture),
