@@ -46,9 +46,12 @@ summary "start"
 # Repair
 # ============================================================================
 
-# Unchanged cells stay where they are; only resized and new cells move
+# Unchanged cells are locked until the new and resized cells are legalized,
+# so that only those move
+set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -60,13 +63,21 @@ unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+# Buffers that repair removed are gone from the block
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
     $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
 check_placement -verbose
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 global_route -end_incremental
 

@@ -207,3 +207,26 @@ The clean-clone CI run of commit 257a40b (``.ci/run`` with an empty HOME)
 placed the same design, 70,951 cells at 43.2% with -1.7 ps WNS and -6.2 ps
 TNS, and passed in 18.7 minutes.
 
+
+8 Timing ECO trial on r11
+=========================
+
+``flow/eco.tcl`` locked every placed cell while ``repair_timing`` ran, but
+unlocked them before legalizing, so any cell could have moved. It now keeps
+unchanged cells locked through ``detailed_placement`` and unlocks only the
+resized ones. A copy that stops before detailed routing was run on the r11
+database with the sign-off run's parasitics, 6 threads. Its starting
+figures equalled sign-off's. The table below gives the result.
+
+==============  ============  ============  ============
+Step            Setup (ps)    TNS (ps)      Hold (ps)
+==============  ============  ============  ============
+Start           -1.6          -1.6          -5.4
+After repair    +5.6          0             -7.0
+==============  ============  ============  ============
+
+Setup was mended by one Vt swap. Hold repair found 602 endpoints within its
+5 ps margin, inserted only 4 buffers and stopped with RSZ-0064 ("Unable to
+repair all hold checks within margin"). The new cells' nets carry no
+extracted parasitics, so the hold figure after repair is approximate. The
+cause is not yet known, and no ECO database was routed or kept.
