@@ -59,8 +59,9 @@ Closed:
 Open, and not signed off:
 
 - Setup at SS is 1.6 ps short on one egress path, and hold at FF 5.4 ps
-  short on 101 endpoints in both modes (run r11). A timing ECO on the
-  routed database (`make eco`) has not been run.
+  short on 101 endpoints in both modes (run r11). A trial of the timing
+  ECO script on r11 mended setup, but its hold repair stopped with
+  RSZ-0064 after 4 buffers, and no ECO database was routed.
 - 14,939 pins broke the 320 ps slew limit in r11, because `scan_en` was
   left on its port. Placement now buffers that net (run r12, placement
   only); the tree, routing and sign-off of that change are open.
@@ -131,7 +132,7 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 from the power grid), `eco` (timing repair on the routed database with the
 sign-off parasitics) and `signoff` (the whole rebuild to GDS, the whole
 `signoff run` and every own check; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`). `make eco` has not been run, and `make signoff` has
+`runs/signoff.csv`). `make eco` has not been run to a routed database, and `make signoff` has
 not been run as one command: run r11 ran its stages, the sign-off command
 and the own checks one after another, with the finish stage started by hand
 after the routing stage had written its database. Each stage saves
