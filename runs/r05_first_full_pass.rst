@@ -234,7 +234,7 @@ cause is not yet known, and no ECO database was routed or kept.
 9 Run r14, the frozen flow through the clock tree
 ==================================================
 
-Run r14 is ``make cts`` with 8 threads at commit 93f4d6b, the first run of
+Run r14 is ``make cts`` with 8 threads at commit 52e43aa, the first run of
 the frozen outline with the ``scan_en`` repair and the new M7 landings. It
 placed 70,951 cells as in r12, and after the tree gave +5.4 ps setup at SS
 (TNS 0), +0.1 ps hold at FF on estimated wires, 78,932 cells and 4,216 hold

@@ -12,4 +12,4 @@ r10,d4b2327,detailed route (stopped),24,77681,11670,0.1,0.0,5.0,0,19945,r05_firs
 r11,820f792,signoff (routed GDS),24,78182,11777,-1.6,-1.6,-5.4,0,63,r05_first_full_pass.rst
 r12,47c76ae,placement (scan_en repaired),24,70951,,-1.7,-6.2,,,,r05_first_full_pass.rst
 r13,257a40b,placement (clean-clone CI),24,70951,,-1.7,-6.2,,,,r05_first_full_pass.rst
-r14,93f4d6b,cts,24,78932,12021,5.4,0.0,0.1,,,r05_first_full_pass.rst
+r14,52e43aa,cts,24,78932,12021,5.4,0.0,0.1,,,r05_first_full_pass.rst
