@@ -254,7 +254,6 @@ global_connect
 set leaf_size   64
 set leaf_buffer BUFx12f_ASAP7_75t_L
 set node_buffer BUFx16f_ASAP7_75t_L
-set tree_nodes  0
 
 # Two halves by count, cut across the wider side
 proc halves {sinks} {
@@ -269,11 +268,14 @@ proc halves {sinks} {
 # A buffer on a net of its own driving the loads, at their centroid unless
 # placed by the caller. Buffer and net take different names, because a
 # SPEF reader takes a node NAME:N of a net as pin N of an instance NAME.
-proc tree_buffer {master loads {x ""} {y ""}} {
+set tree_nodes [dict create scan_enable 0 fanout 0]
+
+proc tree_buffer {master loads prefix {x ""} {y ""}} {
   global block db tree_nodes
-  set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_tree_$tree_nodes]
-  set net    [odb::dbNet_create $block scan_enable_net_$tree_nodes]
-  incr tree_nodes
+  set number [dict get $tree_nodes $prefix]
+  dict incr tree_nodes $prefix
+  set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tree_$number]
+  set net    [odb::dbNet_create $block ${prefix}_net_$number]
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -296,7 +298,7 @@ proc tree_buffer {master loads {x ""} {y ""}} {
 
 proc scan_enable_tree {sinks levels} {
   if {$levels == 0} {
-    return [tree_buffer $::leaf_buffer $sinks]
+    return [tree_buffer $::leaf_buffer $sinks scan_enable]
   }
   set children {}
   foreach half [halves $sinks] {
@@ -304,7 +306,7 @@ proc scan_enable_tree {sinks levels} {
       lappend children [scan_enable_tree $quarter [expr {$levels - 1}]]
     }
   }
-  return [tree_buffer $::node_buffer $children]
+  return [tree_buffer $::node_buffer $children scan_enable]
 }
 
 set scan_port   [$block findBTerm scan_en]
@@ -328,21 +330,135 @@ set pin    [$scan_port getBBox]
 set core   [$block getCoreArea]
 set root_x [expr {max([$core xMin] + $dbu, min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - $dbu))}]
 set root_y [expr {max([$core yMin] + $dbu, min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - $dbu))}]
-set root   [tree_buffer $node_buffer [list $center] $root_x $root_y]
+set root   [tree_buffer $node_buffer [list $center] scan_enable $root_x $root_y]
 [lindex $root 2] connect $scan_source
 
 # The tree's nets are marked dont_touch, so no later repair rebuffers or
 # chains them. The buffers are left unmarked because global_connect skips
 # a dont_touch instance and would leave it unpowered.
-for {set node 0} {$node < $tree_nodes} {incr node} {
+for {set node 0} {$node < [dict get $tree_nodes scan_enable]} {incr node} {
   [$block findNet scan_enable_net_$node] setDoNotTouch 1
 }
 
 set handle [open $build/scan_enable_tree.txt w]
 puts $handle [format "%-10s %6d" sinks [llength $scan_sinks]]
 puts $handle [format "%-10s %6d" leaves [expr {4 ** $levels}]]
-puts $handle [format "%-10s %6d" buffers $tree_nodes]
+puts $handle [format "%-10s %6d" buffers [dict get $tree_nodes scan_enable]]
 puts $handle [format "%-10s %6d" depth [expr {$levels + 2}]]
+close $handle
+
+# ============================================================================
+# Fanout trees
+# ============================================================================
+
+# Timing-driven placement replaces the synthesized buffers of a wide net by
+# repeaters in series, each with 50 to 80 loads spread over the block. On
+# run r15 such a chain took 430 ps from a select register to its last load,
+# and its long wires extracted 80 ps slower than their estimate. Every net
+# that reaches at least tree_sinks loads through buffers is rebuilt as a
+# tree of clusters cut by count, as for scan_en, with a leaf buffer for each
+# cluster of at most tree_leaf loads and nodes of at most tree_branch.
+set tree_sinks  64
+set tree_leaf   24
+set tree_branch 6
+set tree_leaf_buffer BUFx6f_ASAP7_75t_L
+set tree_node_buffer BUFx12f_ASAP7_75t_L
+
+proc repeater {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && ![llength [$net getBTerms]]}]
+}
+
+# Loads behind a net through repeaters, or an empty list where a clock pin
+# is among them
+proc tree_loads {net repeaters_name} {
+  upvar $repeaters_name repeaters
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      lappend repeaters $inst
+      set below [tree_loads [[$inst findITerm Y] getNet] repeaters]
+      if {$below eq "clock"} {
+        return clock
+      }
+      lappend loads {*}$below
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return clock
+    } else {
+      set box [$iterm getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  return $loads
+}
+
+# Clusters of at most size items, by halving
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set result {}
+  foreach half [halves $items] {
+    lappend result {*}[clusters $half $size]
+  }
+  return $result
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [repeater $driver] || [string match TIE* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set repeaters {}
+  set loads [tree_loads $net repeaters]
+  if {$loads ne "clock" && [llength $loads] >= $tree_sinks} {
+    lappend wide_nets [list $net $loads $repeaters]
+  }
+}
+
+set removed 0
+set handle [open $build/fanout_trees.txt w]
+foreach wide $wide_nets {
+  lassign $wide net loads repeaters
+  set items {}
+  foreach cluster [clusters $loads $tree_leaf] {
+    lappend items [tree_buffer $tree_leaf_buffer $cluster fanout]
+  }
+  while {[llength $items] > $tree_branch} {
+    set nodes {}
+    foreach cluster [clusters $items $tree_branch] {
+      lappend nodes [tree_buffer $tree_node_buffer $cluster fanout]
+    }
+    set items $nodes
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  foreach inst $repeaters {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts $handle [format "%-48s %5d loads %3d repeaters removed" [$net getName] [llength $loads] [llength $repeaters]]
+}
+puts $handle [format "%d nets, %d repeaters removed, %d tree buffers" [llength $wide_nets] $removed [dict get $tree_nodes fanout]]
 close $handle
 
 # ============================================================================

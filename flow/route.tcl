@@ -51,8 +51,16 @@ summary "global route"
 unset_dont_use {HB*_ASAP7_75t_L}
 set hold_margin 5
 
-repair_design
-repair_timing -setup -repair_tns 100
+# On run r15 the extraction read slews up to 409 ps at SS on scan port nets
+# of 150 um and more, where these estimates had kept them under the 320 ps
+# limit, so slew is repaired with a 30% margin. Setup is repaired to 10 ps.
+# Outside its long nets, r15's worst path read 12 ps slower estimated than
+# extracted, and its clock skew 3 ps smaller.
+set slew_margin  30
+set setup_margin 10
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift paths, hold only, as after the tree
