@@ -45,11 +45,11 @@ file delete $build/eco_summary.txt
 summary "start"
 
 # ============================================================================
-# Setup repair
+# Locks
 # ============================================================================
 
-# Unchanged cells are locked until the new and resized cells are legalized,
-# so that only those move
+# Unchanged cells are locked until the new cells are legalized, so that
+# only those move
 set masters {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -62,15 +62,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# The repair runs before the incremental router starts. With the router
-# started, repair_timing reads its routes, and on run r15 it stopped at a
-# net of 60 loads whose detailed wires the router could not map to its
-# grid (RSZ-0074). Buffer removal, pin swaps and cloning are left out, since
-# each moves loads off a net whose driver stays unchanged, and that net's
-# old wires would then short to the moved pins.
+# Setup is closed ahead of detailed routing, with the margins of route.tcl.
+# On run r15 repair_timing could not run on the routed database. With the
+# incremental router started, also after a new global route, it stopped at
+# a net whose routes it could not map to its pins (RSZ-0074), and without
+# the router it crashed in the router's callback on its first resize.
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-summary "setup"
 
 # ============================================================================
 # Hold repair
