@@ -546,6 +546,18 @@ and east output registers. The margin to the limit of 7 cycles is two cycles,
 which is room for one more stage each way if the farthest bank does not close.
 The measured worst read path is given in the README's results table.
 
+The recompressor's fill count and the synchronized resets each reach 600 to
+1,100 loads. After global placement, every net that reaches 64 loads or more
+through buffers is built as a tree of clusters cut by count, with leaves of
+at most 24 loads and nodes of at most six, so that no long wire carries many
+loads. Left to timing-driven placement, such nets became repeaters in
+series, and the worst of them took 430 ps from the register to its last
+load. The estimates before detailed routing read long nets low (r15's
+extraction read 409 ps of slew on scan port nets that the estimate kept
+under 320 ps), so the repair on global-route parasitics keeps a 30% slew
+margin and 10 ps of setup margin, and hold is finished by delay cells in the
+ECO stage on the extracted database.
+
 Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
 no more than one ``clk`` period and have a false path on hold. Every crossing
 is a synchronizer, a reset synchronizer, or a bus held stable while a

@@ -50,10 +50,10 @@ summary "start"
 
 # Unchanged cells are locked until the new cells are legalized, so that
 # only those move
-set masters {}
+set widths {}
 set locked {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
@@ -62,11 +62,50 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Setup is closed ahead of detailed routing, with the margins of route.tcl.
-# On run r15 repair_timing could not run on the routed database. With the
-# incremental router started, also after a new global route, it stopped at
-# a net whose routes it could not map to its pins (RSZ-0074), and without
-# the router it crashed in the router's callback on its first resize.
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+# repair_timing cannot run on the routed database. On run r15, with the
+# incremental router started, also after a new global route, it stopped at a
+# net whose routes it could not map to its pins (RSZ-0074), and without the
+# router it crashed in the router's callback on its first resize. Setup is
+# closed ahead of detailed routing with the margins of route.tcl, and what
+# extraction still finds short is mended here by swapping the LVT cells of
+# each failing path for their SLVT twins. A twin has the same pins and
+# outline, so no wire moves.
+set setup_rounds 4
+
+proc setup_swaps {} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0
+  }
+  set swapped 0
+  foreach line [split $text \n] {
+    if {![regexp {\s[v^] (\S+)/\S+ \((\S+)_ASAP7_75t_L\)\s*$} $line -> name cell]} {
+      continue
+    }
+    set inst [get_cells -quiet $name]
+    set twin [lindex [get_lib_cells -quiet */${cell}_ASAP7_75t_SL] 0]
+    if {[llength $inst] != 1 || $twin eq ""} {
+      continue
+    }
+    replace_cell $inst $twin
+    incr swapped
+  }
+  return $swapped
+}
+
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  set swapped [setup_swaps]
+  puts [format "eco: setup round %d, %d cells swapped to SLVT" $round $swapped]
+  if {$swapped == 0} {
+    break
+  }
+}
+summary "setup"
+
 unset_dont_use {HB*_ASAP7_75t_L}
 
 # ============================================================================
@@ -142,11 +181,11 @@ summary "repaired"
 # Legalization
 # ============================================================================
 
-# Cells that repair resized or added
+# Cells added, or resized to another outline
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [[$inst getMaster] getName] ne [dict get $masters $name]} {
+  if {![dict exists $widths $name] || [[$inst getMaster] getWidth] != [dict get $widths $name]} {
     lappend touched $inst
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
