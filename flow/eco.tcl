@@ -255,7 +255,11 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed: $message"
   }
   foreach {match name} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $name]]
+    # The router prints the database's own name, escapes included
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: DRT-1231 on $name, which has no net in the block"
     }
