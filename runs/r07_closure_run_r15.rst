@@ -142,9 +142,9 @@ yet a judgement of setup after routing.
 7 Run r17, clean-clone CI
 =========================
 
-``.ci/run`` in a clean clone of commit a90b4b3, with an empty HOME and the
-shared folder beside it, passed in 30 minutes while other runs shared the
-machine: sign-off's function checks, the flow through placement (69,814
-cells, -0.6 ps WNS and -3.3 ps TNS at SS on ideal clocks), the placed-design
-gates in both modes, the floorplan check (0 failed) and the early sign-off
-run.
+``.ci/run`` in a clean clone of commit a90b4b3, with an empty HOME, passed
+in 30 minutes while other runs shared the machine: sign-off's function
+checks, the flow through placement (69,814 cells, -0.6 ps WNS and -3.3 ps
+TNS at SS on ideal clocks), the placed-design gates in both modes, the
+floorplan check (0 failed) and the early sign-off run.
+

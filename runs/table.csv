@@ -20,3 +20,12 @@ r15,d73dad0,signoff (routed GDS; ECO stopped),24,79293,11948,-58.9,-1778.0,-5.4,
 r16,b61623a,cts,24,77256,11747,2.5,0.0,3.1,,,r07_closure_run_r15.rst
 r16,b61623a,global route repaired,24,,,0.5,0.0,5.0,0,,r07_closure_run_r15.rst
 r17,a90b4b3,placement (clean-clone CI),24,69814,,-0.6,-3.3,,,,r07_closure_run_r15.rst
+r18,bea8e9a,placement,24,69814,,-0.6,-3.3,,,,r08_closure_run_r19.rst
+r18,bea8e9a,cts,24,77256,11747,2.5,0.0,3.1,,,r08_closure_run_r19.rst
+r19,1ab54a9,placement,24,70915,,-0.1,-0.4,,,,r08_closure_run_r19.rst
+r19,1ab54a9,cts,24,79117,12044,4.0,0.0,-0.0,,,r08_closure_run_r19.rst
+r19,1ab54a9,global route,24,,,-38.9,-4755.2,-5.9,0,,r08_closure_run_r19.rst
+r19,1ab54a9,global route repaired,24,,,10.0,0.0,5.0,0,,r08_closure_run_r19.rst
+r20,f7224fb,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r08_closure_run_r19.rst
+r19,1ab54a9,detailed route (extracted),24,,,-50.3,-730.6,-2.4,0,0,r08_closure_run_r19.rst
+r19,fcced8e,ECO swaps and delay cells (not rerouted; route stopped on DRT-1231),24,,,4.3,0.0,-1.6,,,r08_closure_run_r19.rst

@@ -18,40 +18,45 @@ buffers are left grey.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The
-latest full run, r15 (flow of commit 20898b9, its stages from extraction on
-at commit d73dad0, 8 threads, in a clean clone with an empty build folder),
-gave a routed, scan-inserted GDS, and the whole `signoff run` on it passed
-27 checks and failed two: `slack` and `electrical`. Every own check passed.
-Its record is `runs/r07_closure_run_r15.rst`; the figures below come from
-it unless a row names another run.
+The design is not signed off, and release 1.0 has not been made. The latest
+full run, r19, took commit 1ab54a9 through detailed routing in a clean clone
+(placement at 4 threads, later stages at 8, no routing violation) and its
+ECO stage at commit fcced8e, which changed only the ECO script and
+documents. The ECO stage made its setup swaps and hold delay cells, but its
+route of the new cells stopped twice with DRT-1231 on scan enable pins, and
+a third try had not ended when the work stopped. Run r19 therefore has no
+finished database and no whole `signoff run`, and the last sign-off figures
+are still those of r15 (27 checks passed, `slack` failed, `electrical` open,
+every own check passed). The record of r19 is
+`runs/r08_closure_run_r19.rst`, that of r15 `runs/r07_closure_run_r15.rst`;
+figures below name their run.
 
 The rows of `signoff/pending`, each with its figure and cause:
 
-| Item | Figure (run r15) | Cause |
+| Item | Last sign-off figure (run r15) | Run r19, flow's own extraction |
 |---|---|---|
-| `slack:setup/func/SS` | -58.9 ps, 132 endpoints | the egress packer's fill count through four buffers of 56 to 78 loads; the global-route estimate was about 40 ps better |
-| `slack:hold/*` | -5.4 ps at FF on 6 endpoints, -2.1 ps at SS on one scan input | the 5 ps margin of the tree and global-route repair does not cover extraction everywhere |
-| `electrical:slew/*` | 135 pins over 320 ps at SS, worst 409 ps | drivers sized on the estimate |
+| `slack:setup/func/SS` | -58.9 ps, 132 endpoints | -50.3 ps before the ECO stage, +4.3 ps after its SLVT swaps (869 cells), before the delay cells were routed |
+| `slack:hold/*` | -5.4 ps at FF on 6 endpoints, -2.1 ps at SS on one scan input | -2.4 ps at FF before the ECO stage, -1.6 ps on 14 endpoints after it (no delay cell, setup slack under the 60 ps reserve) |
+| `electrical:slew/*` | 135 pins over 320 ps at SS, worst 409 ps on scan port nets | slew repaired at global route with a 30% margin; not yet measured after routing |
 
-All three are for the timing ECO on the routed database, which does not
-yet run: on r15's routed database `repair_timing` stopped with RSZ-0074
-when the incremental router was started first, and crashed inside the
-router's database callback when it was not. No ECO database has been
-routed, so `make signoff` stops at the ECO stage. Run r15 was finished by
-copying its routed database as the ECO database by hand, and its scan
-enable nets were renamed by a scratch script before sign-off (record R07,
-section 4; the flow now names them apart).
+What r19 changed, against r15:
 
-Later commits, not yet in a full run: the clock tree of `flow/cts.tcl`
-(gated branches re-tapped to the mean of the free registers and scan
-chains ordered by branch; on r15's placement 77 ps of spread at SS
-instead of 98 and 3,259 delay cells instead of 4,719), the aligner's
-output-gate enable (r15's worst path at global route, -16.3 ps), the scan
-enable net names and the ECO script's order. Run r16 took commit b61623a
-through the clock tree and global-route repair: +2.5 ps setup and +3.1 ps
-hold after the tree with 3,569 delay cells, and +0.5 ps and +5.0 ps after
-global-route repair, with no overflow.
+- Wide nets. Timing-driven placement had turned every wide net into
+  repeaters in series, each with 50 to 80 loads over much of the block, and
+  the long wires of such chains extracted up to 80 ps slower than their
+  estimate. Every net that reaches 64 loads or more is now rebuilt after
+  global placement as a tree of clusters (156 nets, 1,702 tree buffers).
+- Margins at global route: 30% on slew (r15's scan port nets read 409 ps
+  extracted) and 10 ps on setup.
+- ECO stage. `repair_timing` cannot run on the routed database (RSZ-0074
+  with the incremental router started, also after a new global route, and
+  a crash in the router's callback without it). Setup is now mended by
+  swapping the LVT cells of each failing path to their SLVT twins, which
+  have the same pins and outline, and hold by delay cells at the endpoints.
+  On r19 the swaps took setup at SS from -50.3 ps to +4.3 ps (869 cells);
+  343 delay cells took hold at FF from -2.4 ps to -1.6 ps, and 14 endpoints
+  were left without one because their setup slack was under the 60 ps that
+  a delay cell needs.
 
 The RTL is frozen at `LANES` = 24. Two changes were made under the freeze,
 each for a reported path, and are recorded in the specification's RTL
@@ -89,11 +94,27 @@ Closed:
 
 Open:
 
-- The three pending rows above, and the ECO stage that they wait on.
+- The three pending rows above. Run r19 has not yet been taken through
+  its finish stage and a whole `signoff run`.
+- The ECO stage's detailed route: DRT-1231 (no access point) on the SE
+  pins of three flops in r19, found one or two at a time, about 10 and 30
+  minutes into each try. The ECO script now keeps the delay cells a site
+  away from their neighbours; that change has not been run.
 - `make signoff` has not been run as one command from a clean checkout to
-  a finished database, since the ECO stage stops; release 1.0 waits on it.
+  a finished database; release 1.0 waits on such a run.
+- The wire values fitted to extraction read long nets low. On r19 a repair
+  buffer of 23 loads still extracted 135 ps to its far load, and the
+  placement estimate on the routed database read that path at least 80 ps
+  better than the extraction (+30.6 ps is its worst path on `clk`), so the
+  ECO stage had 50 ps of setup to mend.
+- Hold endpoints whose setup slack is under 60 ps take no delay cell in the
+  ECO stage (14 on r19, -1.6 ps at FF before routing).
 - Clock tree: 168 ps of insertion spread at SS on `clk` in r15 (272 to
-  440 ps); the new tree has been judged on placement estimates only.
+  440 ps). The tree of `flow/cts.tcl` is in r19, whose capture registers at
+  `egr_data` still sit 77 ps earlier than the packer's fill count; its
+  routed insertion has not been measured yet.
+- `duplicates` finds the gated-branch matching loop of `flow/cts.tcl`
+  repeated from the macro clock matching.
 - The cell count is 68,818 at synthesis against the 50,000 first planned;
   the specification now gives the measured size by unit (section 3.1).
 
@@ -144,21 +165,21 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply fails it), `scripts/check_floorplan.py` (utilization,
 keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
-placed database. In a clean clone of commit a90b4b3 with an empty HOME and
-`../shared` beside it, `.ci/run` passed in 30 minutes, while other runs
-shared the machine (18.7 minutes alone, commit 257a40b). Later commits
-change only documents and run records.
+placed database. In a clean clone of commit f7224fb with an empty HOME,
+`.ci/run` passed in 34 minutes at 4 threads, beside a detailed route of
+another run (run r20; 18.7 minutes alone at commit 257a40b). Later commits
+change only the ECO script, which CI does not run, and documents.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
-`extract` (OpenRCX with the kit's rules, one SPEF a corner), `eco` (timing
-repair on the routed database with its extraction), `finish` (fill, DEF,
+`extract` (OpenRCX with the kit's rules, one SPEF a corner), `eco` (SLVT
+swaps on failing setup paths and delay cells at hold endpoints, on the
+routed database with its extraction), `finish` (fill, DEF,
 netlist, GDS and the final extraction), `views` (the hand-off views and
 their checks), `picture` (the floorplan picture), `bumps` (the drop
 analysis's feed points in `signoff/bumps.toml`, generated from the power
 grid) and `signoff` (the whole rebuild to GDS, the views, the whole
 `signoff run` and every own check; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`). The ECO stage stops on r15's routed database, so
-`make signoff` does not yet reach sign-off from a clean checkout. Each stage
+`runs/signoff.csv`). Each stage
 saves `build/flumendosa/<n>_<stage>.odb` and reruns only when the content
 of its inputs changes. `THREADS` (default 8), `BUILD` and `LANES` (default
 24, `flow/settings.mk`) are make variables, and the figures in this file
