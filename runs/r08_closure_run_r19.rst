@@ -20,11 +20,12 @@ two nets of the select chain (SS, ps)::
     clock skew, launch minus capture        106.1       102.9
 
 The chain is not in the synthesized netlist, where no data net other than
-``test_enable`` (77 loads) has more than 30. Timing-driven global placement removed 5,858 synthesized buffers
-and buffered the wide nets again, as repeaters in series, each with 50 to 80
-loads over much of the block. The packer's fill count bits reach 596 to
-1,100 loads each that way. Such long nets are the ones that the fitted wire
-values, weighted towards short nets, read low.
+``test_enable`` (77 loads) has more than 30. Timing-driven global placement
+removed 5,858 synthesized buffers and buffered the wide nets again, as
+repeaters in series, each with 50 to 80 loads over much of the block. The
+packer's fill count bits reach 596 to 1,100 loads each that way. Such long
+nets are the ones that the fitted wire values, weighted towards short nets,
+read low.
 
 Slew. The pins over the limit are the scan ports' nets: a BUFx2 port buffer
 on the north edge drives a chain's first flop 100 um away (35.2 fF, 409 ps
@@ -43,9 +44,10 @@ Commit 1ab54a9:
 - ``flow/route.tcl`` repairs slew with a 30% margin and setup to 10 ps on
   the global-route parasitics.
 
-Commit f7224fb takes setup repair out of the ECO stage, which keeps only
-the delay cells at hold endpoints, since ``repair_timing`` cannot run on
-the routed database (section 4).
+Commit f7224fb takes ``repair_timing`` out of the ECO stage, since it
+cannot run on the routed database, and commit 2c48861 mends setup there by
+threshold swaps instead (section 4). Hold is mended by delay cells at the
+endpoints, as before.
 
 3 Run r19
 =========
@@ -54,8 +56,8 @@ Run r18 took commit bea8e9a (the flow of run r16 with the scan enable nets
 named apart) through the clock tree in a clean clone at 8 threads, as the
 reference for r19. Run r19 takes commit 1ab54a9 in a clean clone: synthesis,
 floorplan and grid as r18 (same inputs), placement at 4 threads, every later
-stage at 8. The ECO stage and everything after it ran at commit 2c48861,
-which changed only the ECO script and documents. The table gives setup at SS
+stage at 8. The ECO stage ran first at commit 2c48861 and then at fcced8e, which
+changed only the ECO script and documents. The table gives setup at SS
 and hold at FF.
 
 =====================================  ============  ============  ==============
@@ -114,7 +116,7 @@ ECO script:
 - Setup by threshold swap: every LVT cell on the worst path of each failing
   endpoint is replaced by its SLVT twin, whose LEF differs only in the
   threshold implant layers, so no pin or wire moves. With the SS
-  extraction, four rounds swapped 1,921, 3 and 3 cells and took r15 from
+  extraction, four rounds swapped 1,921, 3, 3 and 0 cells and took r15 from
   -58.9 ps (132 endpoints, TNS -1,778 ps) to +0.7 ps at SS. This is the
   setup step of the ECO stage from commit 2c48861.
 
@@ -126,16 +128,15 @@ On r19 the ECO stage read the flow's extraction of the routed database
     repaired   setup      4.3 ps  tns        0.0 ps  hold     -1.6 ps
 
 The worst setup path after extraction is again the fill count into
-``egr_data``, now through three tree levels (190 ps from the register to
-the leaves, against 430 ps in r15), but a repair buffer of 23 loads on the
-same path (``place1983``) extracted 135 ps to its far load, and the
-capture registers sit 77 ps earlier in the tree than the launch register.
-The placement estimate on the same routed database read this path at
-least 80 ps better (its worst path on ``clk`` is +30.6 ps, a register
-port counter). One swap round of 869
-cells mended every endpoint. Of the hold endpoints under the 5 ps margin,
-343 took a delay cell and 14 were left, since their setup slack was under
-the 60 ps reserve.
+``egr_data``, now through three tree levels (190 ps from the register to the
+leaves, against 430 ps in r15), but a repair buffer of 23 loads on the same
+path (``place1983``) extracted 135 ps to its far load, and the capture
+registers sit 77 ps earlier in the tree than the launch register. The
+placement estimate on the same routed database read this path at least 80 ps
+better (its worst path on ``clk`` is +30.6 ps, a register port counter). One
+swap round of 869 cells mended every endpoint. Of the hold endpoints under
+the 5 ps margin, 343 took a delay cell and 14 were left, since their setup
+slack was under the 60 ps reserve.
 
 The first ECO route stopped about ten minutes in with DRT-1231 on a scan
 enable pin::
@@ -147,15 +148,14 @@ The script's retry looked the pin up without the escapes that the router
 prints, found nothing and stopped. Commit fcced8e looks it up by the
 router's own name first, and the stage was run again.
 
-On the second try the route stopped about 30 minutes in with DRT-1231
-again, on two other scan enable pins
-(``u_recompressor.row_data[361]`` and ``u_recompressor.res_skid_data[38]``).
-Their nets' wires were taken out and a third route was started. All three
-are SE pins of flops, which the first detailed route had reached. A delay
-cell legalized against such a flop is the likely cause, but the placement
-around them was not read. The ECO script now keeps the delay cells a site
-away from their neighbours (placement padding before legalization); that
-change has not been run.
+On the second try the route stopped about 30 minutes in with DRT-1231 again,
+on two other scan enable pins (``u_recompressor.row_data[361]`` and
+``u_recompressor.res_skid_data[38]``). Their nets' wires were taken out and
+a third route was started. All three are SE pins of flops, which the first
+detailed route had reached. A delay cell legalized against such a flop is
+the likely cause, but the placement around them was not read. The ECO script
+now keeps the delay cells a site away from their neighbours (placement
+padding before legalization); that change (commit e740546) has not been run.
 
 The third try had not ended when the work stopped.
 
