@@ -157,13 +157,17 @@ the likely cause, but the placement around them was not read. The ECO script
 now keeps the delay cells a site away from their neighbours (placement
 padding before legalization); that change (commit e740546) has not been run.
 
-The third try had not ended when the work stopped.
+The third try stopped about 45 minutes in, on a fourth SE pin, and the
+stage ended there, since it allows three tries::
+
+    [ERROR DRT-1231] Pin stg_rd_data\[280\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 271 eco: detailed route failed: DRT-1231
 
 5 Not run
 =========
 
-Run r19 has no finished database, views or whole sign-off run: the ECO
-stage had not ended when the work stopped. The sign-off figures in the
+Run r19 has no finished database, views or whole sign-off run, since its
+ECO stage stopped. The sign-off figures in the
 README and the pending list are still those of r15, with r19's own
 extraction beside them. A clean ``make signoff`` from one commit has not
 been run.

@@ -23,13 +23,13 @@ full run, r19, took commit 1ab54a9 through detailed routing in a clean clone
 (placement at 4 threads, later stages at 8, no routing violation) and its
 ECO stage at commit fcced8e, which changed only the ECO script and
 documents. The ECO stage made its setup swaps and hold delay cells, but its
-route of the new cells stopped twice with DRT-1231 on scan enable pins, and
-a third try had not ended when the work stopped. Run r19 therefore has no
-finished database and no whole `signoff run`, and the last sign-off figures
-are still those of r15 (27 checks passed, `slack` failed, `electrical` open,
-every own check passed). The record of r19 is
-`runs/r08_closure_run_r19.rst`, that of r15 `runs/r07_closure_run_r15.rst`;
-figures below name their run.
+route of the new cells stopped on each of three tries with DRT-1231 (no
+access point) on the SE pin of a flop, four pins in all, and the stage
+ended. Run r19 therefore has no finished database and no whole `signoff
+run`, and the last sign-off figures are still those of r15 (27 checks
+passed, `slack` failed, `electrical` open, every own check passed). The
+record of r19 is `runs/r08_closure_run_r19.rst`, that of r15
+`runs/r07_closure_run_r15.rst`; figures below name their run.
 
 The rows of `signoff/pending`, each with its figure and cause:
 
@@ -97,9 +97,9 @@ Open:
 - The three pending rows above. Run r19 has not yet been taken through
   its finish stage and a whole `signoff run`.
 - The ECO stage's detailed route: DRT-1231 (no access point) on the SE
-  pins of three flops in r19, found one or two at a time, about 10 and 30
-  minutes into each try. The ECO script now keeps the delay cells a site
-  away from their neighbours; that change has not been run.
+  pins of four flops in r19, one or two a try, 10 to 45 minutes into each
+  of three tries. The ECO script now keeps the delay cells a site away
+  from their neighbours; that change has not been run.
 - `make signoff` has not been run as one command from a clean checkout to
   a finished database; release 1.0 waits on such a run.
 - The wire values fitted to extraction read long nets low. On r19 a repair
