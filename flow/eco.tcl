@@ -205,11 +205,6 @@ foreach inst $touched {
   }
 }
 
-# On run r19 the ECO route found no access point on the SE pins of three
-# flops (DRT-1231), which the first detailed route had reached. The delay
-# cells keep a site free on either side, so that none is legalized against
-# a neighbour's pins.
-set_placement_padding -masters $hold_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
