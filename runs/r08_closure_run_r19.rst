@@ -151,17 +151,22 @@ router's own name first, and the stage was run again.
 On the second try the route stopped about 30 minutes in with DRT-1231 again,
 on two other scan enable pins (``u_recompressor.row_data[361]`` and
 ``u_recompressor.res_skid_data[38]``). Their nets' wires were taken out and
-a third route was started. All three are SE pins of flops, which the first
-detailed route had reached. A delay cell legalized against such a flop is
-the likely cause, but the placement around them was not read. The ECO script
-now keeps the delay cells a site away from their neighbours (placement
-padding before legalization); that change (commit e740546) has not been run.
+a third route was started.
 
 The third try stopped about 45 minutes in, on a fourth SE pin, and the
 stage ended there, since it allows three tries::
 
     [ERROR DRT-1231] Pin stg_rd_data\[280\]$_DFF_P_/SE does not have access point
     Error: eco.tcl, 271 eco: detailed route failed: DRT-1231
+
+All are SE pins of flops that the first detailed route had reached. A probe
+that repeated the stage up to legalization found no new cell beside any of
+the four flops: the cells within 0.2 um of them in their rows are unchanged
+inverters (three INVx1 and a clock-load INVx2), and one has none. Three of
+the four sit at the same x, 136.6 to 137.9 um, near the east edge, at
+different heights. The cause is not known. Keeping the delay cells a site
+away from their neighbours was committed (e740546) on the guess that they
+closed the pins, and taken back once the probe showed otherwise.
 
 5 Not run
 =========

@@ -98,8 +98,8 @@ Open:
   its finish stage and a whole `signoff run`.
 - The ECO stage's detailed route: DRT-1231 (no access point) on the SE
   pins of four flops in r19, one or two a try, 10 to 45 minutes into each
-  of three tries. The ECO script now keeps the delay cells a site away
-  from their neighbours; that change has not been run.
+  of three tries. No new cell lies beside any of them, and three sit at
+  the same x near the east edge; the cause is not known.
 - `make signoff` has not been run as one command from a clean checkout to
   a finished database; release 1.0 waits on such a run.
 - The wire values fitted to extraction read long nets low. On r19 a repair
