@@ -73,17 +73,31 @@ remove_fillers
 # closed ahead of detailed routing with the margins of route.tcl, and what
 # extraction still finds short is mended here by swapping the LVT cells of
 # each failing path for their SLVT twins. A twin has the same pins and
-# outline, so no wire moves.
+# outline, so no wire moves. The swaps go on until every path at SS has the
+# target slack, since the ECO's detailed route moves other wires as well
+# and the slack with them (up to 7 ps on a routed block of the kit).
 set setup_rounds 4
+set setup_target 10
 
-proc setup_swaps {} {
-  sta::with_output_to_variable text {
-    report_checks -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0
+# Swaps the LVT cells of the paths under the target slack, or of the worst
+# path to one pin (a pin object); delay cells of this stage keep their own Vt
+proc setup_swaps {{to ""}} {
+  if {$to eq ""} {
+    sta::with_output_to_variable text {
+      report_checks -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::setup_target
+    }
+  } else {
+    sta::with_output_to_variable text {
+      report_checks -path_delay max -scenes SS -to $to
+    }
   }
   set swapped 0
   foreach line [split $text \n] {
     if {![regexp {\s[v^] (\S+)/\S+ \((\S+)_ASAP7_75t_L\)\s*$} $line -> name cell]} {
+      continue
+    }
+    if {[string match eco_hold* $name]} {
       continue
     }
     set inst [get_cells -quiet $name]
@@ -117,10 +131,16 @@ unset_dont_use {HB*_ASAP7_75t_L}
 # so the path read 10 ps faster than before, and it stopped with RSZ-0064.
 # Instead each endpoint under the margin gets a delay cell right at its pin,
 # so that the driver's net keeps its routed length and the new net is a stub.
+# The cell costs about 25 ps at SS (HB1xp67, 20 to 26 ps in the kit's table
+# at small slew and load, plus the pin it adds to the driver's net). An
+# endpoint with less setup slack than the reserve first has the LVT cells of
+# its worst setup path swapped to SLVT; one that is still short is left
+# alone, and one whose setup slack falls under the target once the cell is
+# in has the cell taken out again.
 set hold_margin   5
 set hold_cell     HB1xp67_ASAP7_75t_L
 set hold_rounds   4
-set setup_reserve 60
+set setup_reserve 35
 
 # Endpoints under the margin at the fast corner, from the timer's own report
 proc hold_ends {} {
@@ -137,18 +157,60 @@ proc hold_ends {} {
   return $ends
 }
 
-# One delay cell in front of each endpoint under the margin, round by round.
-# An endpoint whose setup slack would not survive the cell is left alone.
+# Setup slack at a pin, in the constraints' unit (ps)
+proc setup_slack {pin} {
+  return [get_property $pin slack_max]
+}
+
+# Takes the delay cell in front of a load pin out again: the load goes back
+# to the cell's input net, which keeps its routed wire
+proc remove_hold_cell {pin} {
+  set load [sta::sta_to_db_pin $pin]
+  set stub [$load getNet]
+  set cell ""
+  foreach iterm [$stub getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cell [$iterm getInst]
+    }
+  }
+  if {$cell eq "" || ![string match eco_hold* [$cell getName]]} {
+    error "eco: no delay cell of this stage drives [get_full_name $pin]"
+  }
+  set input [[$cell findITerm A] getNet]
+  $load disconnect
+  $load connect $input
+  foreach iterm [$cell getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $stub
+}
+
+# One delay cell in front of each endpoint under the margin, round by round
 proc add_hold_cells {mode} {
   for {set round 1} {$round <= $::hold_rounds} {incr round} {
     set added 0
     set skipped 0
+    set swapped 0
+    set removed 0
     foreach {name slack} [hold_ends] {
       set pin [get_pins -quiet $name]
       if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
         continue
       }
-      if {[get_property $pin slack_max] < $::setup_reserve} {
+      if {[dict exists $::hold_refused $name]} {
+        incr skipped
+        continue
+      }
+      for {set try 0} {$try < 3 && [setup_slack $pin] < $::setup_reserve} {incr try} {
+        set count [setup_swaps $pin]
+        incr swapped $count
+        if {$count == 0} {
+          break
+        }
+      }
+      if {[setup_slack $pin] < $::setup_reserve} {
+        dict set ::hold_refused $name 1
         incr skipped
         continue
       }
@@ -158,15 +220,23 @@ proc add_hold_cells {mode} {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
       insert_buffer -load_pins $pin -buffer_cell $::hold_cell \
         -buffer_name eco_hold -net_name eco_hold_net -location [list $x $y]
+      if {[setup_slack $pin] < $::setup_target} {
+        remove_hold_cell $pin
+        dict set ::hold_refused $name 1
+        incr removed
+        continue
+      }
       incr added
     }
-    puts [format "eco: %s round %d, %d delay cells, %d endpoints short of setup" $mode $round $added $skipped]
+    puts [format "eco: %s round %d, %d delay cells, %d taken out again, %d endpoints short of setup, %d cells swapped to SLVT" \
+      $mode $round $added $removed $skipped $swapped]
     if {$added == 0} {
       break
     }
   }
 }
 
+set hold_refused [dict create]
 add_hold_cells func
 
 # Shift paths, as in routing
@@ -216,59 +286,66 @@ foreach name $locked {
 }
 summary "placed"
 
-# The old wires of every net on a touched cell end at pins that are gone or
-# have moved, so they are taken out and routed again
-set rerouted 0
+# The nets on a touched cell now end at pins that are new or have moved.
+# The incremental router stopped on run r19 with DRT-1231 (no access point)
+# on the scan enable pins of four flops that the stage had not touched, a
+# new one in each of three tries, with no new cell beside any of them. So
+# every signal wire is taken out and the whole block is routed again along
+# the global routes, which are kept; the touched nets get new ones here.
+set nets_touched {}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets_touched [$net getName] 1
     }
   }
 }
-puts "eco: [llength $touched] cells touched, $rerouted nets to reroute"
-
 global_route -end_incremental
 
-# ============================================================================
-# Detailed route of the touched nets
-# ============================================================================
+# The incremental global route renews the access points of changed cells
+# only, and on run r19 left four unchanged flops' scan enable pins with
+# none (DRT-1231 as the router read the global routes; every pin had one
+# in the routed database). Pin access is therefore worked out again for the
+# whole block, as in the routing stage.
+pin_access
 
-# The router can stop with DRT-1231 on a pin that it finds no access to, on
-# a net that was not touched. That net's wires are taken out as well and the
-# route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 0} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {match name} $pins {
-    # The router prints the database's own name, escapes included
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 on $name, which has no net in the block"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
+puts "eco: [llength $touched] cells touched on [dict size $nets_touched] nets, $rerouted wires taken out"
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+  -output_drc $build/eco_drc.rpt \
+  -save_guide_updates \
+  -verbose    1
+
+set violations 0
+if {[file exists $build/eco_drc.rpt]} {
+  set handle [open $build/eco_drc.rpt r]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set handle [open $build/eco_summary.txt a]
+puts $handle [format "%-10s %d drc markers" "routed" $violations]
+close $handle
+
 global_connect
 
 write_db $build/6_eco.odb
