@@ -92,11 +92,15 @@ $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETUP) FORCE
 $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call run,$(OPENROAD_RUN) flow/pdn.tcl,3_pdn)
 
+# Placement runs at a fixed thread count, since the global placer's result
+# depends on it; run r19 placed at 4 threads
+PLACE_THREADS := 4
+
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb flow/place.tcl constraints/func.sdc $(SETUP) FORCE
-	$(call stamp,)
+	$(call stamp,THREADS=$(PLACE_THREADS))
 
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
-	$(call run,$(OPENROAD_RUN) flow/place.tcl,4_place)
+	$(call run,THREADS=$(PLACE_THREADS) $(OPENROAD) -exit -no_init -threads $(PLACE_THREADS) flow/place.tcl,4_place)
 
 $(BUILD)/cts.stamp: $(BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(SETUP) FORCE
 	$(call stamp,)

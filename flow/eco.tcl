@@ -286,51 +286,58 @@ foreach name $locked {
 }
 summary "placed"
 
-# The nets on a touched cell now end at pins that are new or have moved.
-# The incremental router stopped on run r19 with DRT-1231 (no access point)
-# on the scan enable pins of four flops that the stage had not touched, a
-# new one in each of three tries, with no new cell beside any of them. So
-# every signal wire is taken out and the whole block is routed again along
-# the global routes, which are kept; the touched nets get new ones here.
-set nets_touched {}
+# The old wires of every net on a touched cell end at pins that are gone or
+# have moved, so they are taken out and routed again
+set rerouted 0
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets_touched [$net getName] 1
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
 }
+puts "eco: [llength $touched] cells touched, $rerouted nets to reroute"
+
 global_route -end_incremental
 
 # The incremental global route renews the access points of changed cells
-# only, and on run r19 left four unchanged flops' scan enable pins with
-# none (DRT-1231 as the router read the global routes; every pin had one
-# in the routed database). Pin access is therefore worked out again for the
-# whole block, as in the routing stage.
+# only. On run r19 it left the scan enable pins of four flops that the stage
+# had not touched with none, while the routed database had one on every
+# pin, and the router stopped with DRT-1231 as it read the global routes.
+# Pin access is therefore worked out again for the whole block, as in the
+# routing stage; the wires kept still end on their pins' shapes.
 pin_access
-
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: [llength $touched] cells touched on [dict size $nets_touched] nets, $rerouted wires taken out"
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-detailed_route \
-  -output_drc $build/eco_drc.rpt \
-  -save_guide_updates \
-  -verbose    1
+# The touched nets are routed among the kept wires. Should the router stop,
+# every signal wire is taken out and the whole block is routed again along
+# the kept global routes.
+if {[catch {detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+  puts "eco: detailed route of the touched nets stopped: $message"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted wires taken out, the whole block is routed again"
+  pin_access
+  detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
+}
 
 set violations 0
 if {[file exists $build/eco_drc.rpt]} {
