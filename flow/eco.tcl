@@ -286,58 +286,41 @@ foreach name $locked {
 }
 summary "placed"
 
-# The old wires of every net on a touched cell end at pins that are gone or
-# have moved, so they are taken out and routed again
-set rerouted 0
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-puts "eco: [llength $touched] cells touched, $rerouted nets to reroute"
-
 global_route -end_incremental
-
-# The incremental global route renews the access points of changed cells
-# only. On run r19 it left the scan enable pins of four flops that the stage
-# had not touched with none, while the routed database had one on every
-# pin, and the router stopped with DRT-1231 as it read the global routes.
-# Pin access is therefore worked out again for the whole block, as in the
-# routing stage; the wires kept still end on their pins' shapes.
-pin_access
+puts "eco: [llength $touched] cells touched"
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-# The touched nets are routed among the kept wires. Should the router stop,
-# every signal wire is taken out and the whole block is routed again along
-# the kept global routes.
-if {[catch {detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
-  puts "eco: detailed route of the touched nets stopped: $message"
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+# The nets on a touched cell now end at pins that are new or have moved.
+# The router cannot take them alone among the kept wires, since the access
+# points of pins beside those wires are then worked out with the wires in
+# the way: on run r19 it stopped with DRT-1231 (no access point) on the scan
+# enable pin of an untouched flop in each of three tries, and on run r21
+# once more on the first of those pins, with pin access worked out again for
+# the whole block. The routed database had an access point on every pin.
+# So every signal wire is taken out, pin access is worked out again as in
+# the routing stage, and the whole block is routed again along the kept
+# global routes; the touched nets got new ones above.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  puts "eco: $rerouted wires taken out, the whole block is routed again"
-  pin_access
-  detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
 }
+puts "eco: $rerouted wires taken out, the whole block is routed again"
+
+pin_access
+detailed_route \
+  -output_drc $build/eco_drc.rpt \
+  -save_guide_updates \
+  -verbose    1
 
 set violations 0
 if {[file exists $build/eco_drc.rpt]} {
