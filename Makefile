@@ -133,16 +133,9 @@ $(BUILD)/eco.stamp: $(BUILD)/6_route.odb $(ROUTE_SPEF) flow/eco.tcl constraints/
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
 	$(call run,$(OPENROAD_RUN) flow/eco.tcl,6_eco)
 
-# Nets that the ECO stage's route left without wire are routed
-$(BUILD)/eco_open.stamp: $(BUILD)/6_eco.odb flow/eco_open.tcl $(SETUP) FORCE
-	$(call stamp,)
+eco: $(BUILD)/6_eco.odb
 
-$(BUILD)/6_eco_open.odb: $(BUILD)/eco_open.stamp
-	$(call run,$(OPENROAD_RUN) flow/eco_open.tcl,6_eco_open)
-
-eco: $(BUILD)/6_eco_open.odb
-
-$(BUILD)/finish.stamp: $(BUILD)/6_eco_open.odb flow/finish.tcl $(SETUP) FORCE
+$(BUILD)/finish.stamp: $(BUILD)/6_eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(call stamp,)
 
 $(BUILD)/7_finish.odb: $(BUILD)/finish.stamp

@@ -289,6 +289,78 @@ summary "placed"
 global_route -end_incremental
 puts "eco: [llength $touched] cells touched"
 
+# Signal nets with two pins or more, and the subset of them with no wire
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The grid line at or below a coordinate, by index
+proc line_at {lines value} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $value} {
+      set index $i
+    }
+  }
+  return $index
+}
+
+# The incremental global router gives no route to a net whose pins all lie
+# in one routing cell (0.57 um), and the detailed router routes no net
+# without one, with no violation reported. On run r23 that left 192 of the
+# 360 delay cells' output nets open, each delay cell being legalized beside
+# the flop that it feeds. Each net without a global route gets one here as
+# the global router gives it to every other net: planar guides on M1 to M3
+# over the routing cells around its pins, one cell wider on every side.
+set gcells [$block getGCellGrid]
+set xs [$gcells getGridX]
+set ys [$gcells getGridY]
+set die [$block getDieArea]
+set guided 0
+foreach net [signal_nets] {
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    error "eco: port net [$net getName] has no global route"
+  }
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  set i0 [expr {max(0, [line_at $xs $x0] - 1)}]
+  set j0 [expr {max(0, [line_at $ys $y0] - 1)}]
+  set i1 [expr {[line_at $xs $x1] + 2}]
+  set j1 [expr {[line_at $ys $y1] + 2}]
+  set gx0 [lindex $xs $i0]
+  set gy0 [lindex $ys $j0]
+  set gx1 [expr {$i1 < [llength $xs] ? [lindex $xs $i1] : [$die xMax]}]
+  set gy1 [expr {$j1 < [llength $ys] ? [lindex $ys $j1] : [$die yMax]}]
+  foreach name {M1 M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+  }
+  incr guided
+}
+puts "eco: $guided nets within one routing cell given a global route"
+
 # ============================================================================
 # Detailed route
 # ============================================================================
@@ -321,6 +393,17 @@ detailed_route \
   -output_drc $build/eco_drc.rpt \
   -save_guide_updates \
   -verbose    1
+
+# A net left without wire fails the stage: the router reports none
+set open {}
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "eco: [llength $open] nets have no wire after the route, among them [lindex $open 0]"
+}
 
 set violations 0
 if {[file exists $build/eco_drc.rpt]} {

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-open_stage $build/6_eco_open.odb
+open_stage $build/6_eco.odb
 
 # Decap cells are left out: placed after routing they can break spacing to
 # the wires beside them. Each gap takes a filler of its neighbours' flavour,
