@@ -29,3 +29,6 @@ r19,1ab54a9,global route repaired,24,,,10.0,0.0,5.0,0,,r08_closure_run_r19.rst
 r20,f7224fb,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r08_closure_run_r19.rst
 r19,1ab54a9,detailed route (extracted),24,,,-50.3,-730.6,-2.4,0,0,r08_closure_run_r19.rst
 r19,fcced8e,ECO swaps and delay cells (not rerouted; route stopped on DRT-1231),24,,,4.3,0.0,-1.6,,,r08_closure_run_r19.rst
+r21,a67788f,ECO swaps and delay cells (not rerouted; route stopped on DRT-1231),24,,,16.4,0.0,0.9,,,r09_eco_route_r23.rst
+r22,a67788f,clock tree (clean clone; databases equal to r19's),24,79117,,4.0,,-0.0,,,r09_eco_route_r23.rst
+r23,c5d08e7,ECO full reroute (sign-off; 192 nets open),24,79815,12100,8.5,0.0,0.7,0,0,r09_eco_route_r23.rst
