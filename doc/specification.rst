@@ -555,8 +555,15 @@ series, and the worst of them took 430 ps from the register to its last
 load. The estimates before detailed routing read long nets low (r15's
 extraction read 409 ps of slew on scan port nets that the estimate kept
 under 320 ps), so the repair on global-route parasitics keeps a 30% slew
-margin and 10 ps of setup margin, and hold is finished by delay cells in the
-ECO stage on the extracted database.
+margin and 10 ps of setup margin. Even so, run r19's extraction read setup
+50 ps worse than global routing had, on a repair buffer of 23 loads and a
+capture register early in the tree. The ECO stage therefore times the
+extracted database and swaps the LVT cells of every path under 10 ps at SS
+to their SLVT twins, which have the same outline and pins (399 cells in run
+r23, whose SLVT share is then 0.88% against the limit of 28%), and finishes
+hold by delay cells at the endpoints under 5 ps at FF. The 10 ps cover the
+change that its whole-block route brings: run r23 read +16.4 ps before that
+route and +8.5 ps after it, in sign-off.
 
 Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
 no more than one ``clk`` period and have a false path on hold. Every crossing

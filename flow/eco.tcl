@@ -105,6 +105,10 @@ proc setup_swaps {{to ""}} {
     if {[llength $inst] != 1 || $twin eq ""} {
       continue
     }
+    # A cell on several of the reported paths is swapped and counted once
+    if {[get_property $inst ref_name] eq [get_name $twin]} {
+      continue
+    }
     replace_cell $inst $twin
     incr swapped
   }
