@@ -15,11 +15,12 @@ Specification. The outline is frozen at a die of 152.82 x 241.92 um
 Flumendosa-PDX Specification, section 7.1.
 
 Every figure in these notes names the run that produced it. Run r11 is the
-routed design of commit 820f792. Run r15 is the routed design of commits
-20898b9 and d73dad0, whose views, pin order and abstract are those committed
-with the block and were written by ``make views``. Neither is signed off, and
-the open items are listed in the README. Figures of run r11 that are not yet
-restated for run r15 keep their run's name. Figures
+routed design of commit 820f792, run r15 that of commits 20898b9 and d73dad0.
+Run r23 is the routed design of commit 1ab54a9 with the ECO stage of commit
+c5d08e7, whose timing models and pin order are those committed with the
+block and were written by ``make views``; its abstract equals r15's. None is
+signed off, and the open items are listed in the README. Figures of earlier
+runs that are not yet restated for run r23 keep their run's name. Figures
 that rest on the register files' typical-only views are estimates.
 
 2 Pin order
@@ -184,15 +185,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r11 states them
+the registers, as the timing model of run r23 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        269.4 to 403.1 ps   207.7 to 300.1 ps   172.1 to 242.1 ps
-``reg_clk``    61.5 to 72.5 ps     46.2 to 55.2 ps     37.6 to 45.7 ps
+``clk``        286.3 to 402.7 ps   219.0 to 307.1 ps   179.8 to 253.3 ps
+``reg_clk``    60.2 to 69.2 ps     45.3 to 52.3 ps     36.8 to 43.0 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -267,13 +268,13 @@ Flumendosa-PDX Interface Specification, section 5.3.
 The block has 24 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``, both at 100 MHz,
 with ``scan_en`` and ``test_mode`` high. Every flop is on a chain, and the
-register files are not scanned. The chain lengths of run r11 are given in the
+register files are not scanned. The chain lengths of run r23 are given in the
 table below.
 
 ==============  ===========  ======================  ================
 Chains          Clock        Flops each              Flops in all
 ==============  ===========  ======================  ================
-0 to 22         ``clk``      639 or 640              14,714
+0 to 22         ``clk``      640 or 641              14,722
 23              ``reg_clk``  136                     136
 ==============  ===========  ======================  ================
 
@@ -414,8 +415,8 @@ and any arc in one that the other lacks, fails the check.
 
 The tolerance follows from what a correct model can differ by, which is the
 Liberty's printed digits (0.00001 ps) and the linear reading of its load
-table between the driving cell's own points. Run r11 gave 0.00 ps at every
-corner. The smallest fault that the check must catch, a driving cell left on
+table between the driving cell's own points. Runs r11 and r23 gave 0.00 ps
+at every corner. The smallest fault that the check must catch, a driving cell left on
 the clock ports, moved every figure by 7 to 15 ps at SS in run r11, so 1.0 ps
 lies well between the two. A model of another corner moves the figures by far
 more. The FF model compared at SS in run r11 put 6,658 figures beyond the
@@ -424,24 +425,24 @@ tolerance, by up to 110 ps on an input's setup, 120 ps on its hold and
 
 Two differences remain that the model cannot hold, and the check reports
 them as figures without failing. At the constraints' load of 10 fF the
-model's latest output delay was up to 4.4 ps earlier than the block's at SS,
+model's latest output delay was up to 3.1 ps earlier than the block's at SS,
 because its table extends the load at the driving cell alone and leaves out
 the wire behind it. The model has one clock-to-output figure, the latest, and
-the block's earliest output delay was up to 26.0 ps earlier than it at SS and
-13.3 ps at FF. A neighbour's input timed against the model is therefore
-optimistic by up to 4.4 ps in setup and 26.0 ps in hold. The chip must leave
-these margins on paths from the block's outputs, or time them flat with the
-netlist and parasitics of section 9.1. The figures of run r11 are given in
-the table below.
+the block's earliest output delay was up to 27.2 ps earlier than it at SS and
+14.0 ps at FF. A neighbour's input timed against the model is therefore
+optimistic by up to 3.1 ps in setup and 27.2 ps in hold (4.4 ps and 26.0 ps
+in run r11). The chip must leave these margins on paths from the block's
+outputs, or time them flat with the netlist and parasitics of section 9.1.
+The figures of run r23 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r11)             SS           TT           FF
+Block less model (run r23)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +4.36 ps     +3.73 ps     +4.08 ps
-Output delay at 10 fF, earliest        -26.00 ps    -17.84 ps    -13.34 ps
+Output delay at 10 fF, latest          +3.10 ps     +2.65 ps     +2.49 ps
+Output delay at 10 fF, earliest        -27.18 ps    -18.49 ps    -13.96 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views

@@ -73,12 +73,12 @@ One swap round took 399 cells to SLVT, and a second found none. The SLVT
 cells rose from 301 of 79,455 in the routed database to 700 of 79,815 in the
 final one (``scripts/vt_share.py``, 0.88%). The stage's log counted 2,198,
 since it counted a cell once for every reported path through it; the counts
-of record R08 (1,927 on r15, 869 on r19) have the same fault. Commit
-after aeec6f6 counts each cell once. Of the hold endpoints under the 5 ps margin, 360
-took a delay cell and one was left: its worst setup path had no LVT cell
-left to swap. No cell was taken out again. The "placed" line times the
-driver nets of the new cells on the placement estimate before they are
-routed, as in record R08, and is not a figure of the design.
+of record R08 (1,927 on r15, 869 on r19) have the same fault. Commit ed0b93c
+counts each cell once. Of the hold endpoints under the 5 ps margin, 360 took
+a delay cell and one was left: its worst setup path had no LVT cell left to
+swap. No cell was taken out again. The "placed" line times the driver nets
+of the new cells on the placement estimate before they are routed, as in
+record R08, and is not a figure of the design.
 
 Every signal wire (79,612 nets) was taken out and the block routed again
 along the kept global routes. Pin access took 3 minutes, and the router
@@ -135,9 +135,13 @@ router reports none.
 5 Run r25
 =========
 
-Run r25 is the ECO stage of commit aeec6f6 on r19's routed database, then
-finish, views and the whole sign-off by ``make signoff`` at 8 threads, in
-the same clone. RUN_R25_STATUS
+Run r25 is the ECO stage of commit ed0b93c (aeec6f6 with the swap count
+mended) on r19's routed database, then finish, views and the whole sign-off
+by ``make signoff``, in the same clone, at 14 threads (the machine had
+nothing else to run). The stage swapped 399 cells to SLVT and added 360
+delay cells, with one endpoint short of setup, as in r23, and gave a global
+route to 192 nets within one routing cell before it took out the 79,612
+wires. RUN_R25_STATUS
 
 6 What this leaves
 ==================

@@ -19,44 +19,50 @@ buffers are left grey.
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The latest
-full run, r19, took commit 1ab54a9 through detailed routing in a clean clone
-(placement at 4 threads, later stages at 8, no routing violation) and its
-ECO stage at commit fcced8e, which changed only the ECO script and
-documents. The ECO stage made its setup swaps and hold delay cells, but its
-route of the new cells stopped on each of three tries with DRT-1231 (no
-access point) on the SE pin of a flop, four pins in all, and the stage
-ended. Run r19 therefore has no finished database and no whole `signoff
-run`, and the last sign-off figures are still those of r15 (27 checks
-passed, `slack` failed, `electrical` open, every own check passed). The
-record of r19 is `runs/r08_closure_run_r19.rst`, that of r15
-`runs/r07_closure_run_r15.rst`; figures below name their run.
+whole sign-off run is that of run r23: the flow of run r19 (commit 1ab54a9)
+through detailed routing and extraction, then the ECO stage of commit
+c5d08e7, finish, views and `signoff run` by `make signoff` at 8 threads, in
+one clone. Run r22, a clean clone of commit a67788f, rebuilt r19's
+synthesized netlist, grid, placement and clock tree byte for byte, so r19's
+stages stand for a clean run of the current flow. Run r23's records are
+`runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures below name their
+run.
 
-The rows of `signoff/pending`, each with its figure and cause:
+Run r23's sign-off passed 23 checks, among them slack (setup +8.5 ps at SS,
+hold +0.7 ps at FF and +9.7 ps at SS, in both modes), electrical (0 pins over
+the slew or capacitance limit, worst slew 296.6 ps against 320 ps), DRC,
+IR drop, clocks and power. It failed routing, lvs and parasitics, which found
+192 delay-cell output nets open, `rebuilt`, which compared the views of run
+r15 that were committed then, and slack and electrical also on their pending
+rows, under which nothing failed any more. Those rows are removed, r23's
+views are committed, and `signoff/pending` now holds the open nets:
 
-| Item | Last sign-off figure (run r15) | Run r19, flow's own extraction |
+| Item | Figure (run r23, commit c5d08e7) | Cause and fix |
 |---|---|---|
-| `slack:setup/func/SS` | -58.9 ps, 132 endpoints | -50.3 ps before the ECO stage, +4.3 ps after its SLVT swaps (869 cells), before the delay cells were routed |
-| `slack:hold/*` | -5.4 ps at FF on 6 endpoints, -2.1 ps at SS on one scan input | -2.4 ps at FF before the ECO stage, -1.6 ps on 14 endpoints after it (no delay cell, setup slack under the 60 ps reserve) |
-| `electrical:slew/*` | 135 pins over 320 ps at SS, worst 409 ps on scan port nets | slew repaired at global route with a 30% margin; not yet measured after routing |
+| `routing:opens`, `lvs:opens` | 192 of 80,427 signal nets open | The ECO's delay cells sit beside the flops that they feed, so each output net lies in one routing cell; the incremental global router gave such nets no route and the detailed router left them unrouted with no violation. Commit aeec6f6 gives them a global route before the ECO's whole-block route and fails the stage on any net left without wire; run r25 is taking it through the ECO stage |
+| `parasitics:*` | the same 192 nets without parasitics at SS, TT and FF | as above |
 
-What r19 changed, against r15:
+What the last runs changed, against run r15 (records R08 and R09):
 
 - Wide nets. Timing-driven placement had turned every wide net into
-  repeaters in series, each with 50 to 80 loads over much of the block, and
-  the long wires of such chains extracted up to 80 ps slower than their
-  estimate. Every net that reaches 64 loads or more is now rebuilt after
-  global placement as a tree of clusters (156 nets, 1,702 tree buffers).
-- Margins at global route: 30% on slew (r15's scan port nets read 409 ps
-  extracted) and 10 ps on setup.
-- ECO stage. `repair_timing` cannot run on the routed database (RSZ-0074
-  with the incremental router started, also after a new global route, and
-  a crash in the router's callback without it). Setup is now mended by
-  swapping the LVT cells of each failing path to their SLVT twins, which
-  have the same pins and outline, and hold by delay cells at the endpoints.
-  On r19 the swaps took setup at SS from -50.3 ps to +4.3 ps (869 cells);
-  343 delay cells took hold at FF from -2.4 ps to -1.6 ps, and 14 endpoints
-  were left without one because their setup slack was under the 60 ps that
-  a delay cell needs.
+  repeaters in series, whose long wires extracted up to 80 ps slower than
+  their estimate. Every net that reaches 64 loads or more is now rebuilt
+  after global placement as a tree of clusters (156 nets, 1,702 tree
+  buffers in r19).
+- Margins at global route: 30% on slew, 10 ps on setup.
+- ECO stage. `repair_timing` cannot run on the routed database (RSZ-0074,
+  or a crash in the router's callback). The stage swaps the LVT cells of
+  every path under 10 ps at SS to their SLVT twins, which have the same
+  pins and outline (399 cells in r23: -50.3 ps to +16.4 ps on the flow's
+  extraction), and puts delay cells at the hold endpoints under 5 ps at FF
+  (360 in r23). The router could not take the changed nets alone among the
+  kept wires: pin access worked out with those wires in place left some
+  pins with none (DRT-1231 on untouched flops' SE pins in r19 and r21, on a
+  D pin in r24). The stage now takes every signal wire out, works out pin
+  access again and routes the whole block along the kept global routes
+  (92 minutes and 37.3 GB at 8 threads in r23).
+- Placement runs at 4 threads whatever `THREADS` says, since its result
+  depends on the count.
 
 The RTL is frozen at `LANES` = 24. Two changes were made under the freeze,
 each for a reported path, and are recorded in the specification's RTL
@@ -70,53 +76,48 @@ Closed:
   `model/`.
 - All ten testbench runs pass on the RTL and, in `gatesim`, on the
   synthesized and final netlists; coverage 99.8% of lines and 99.7% of
-  branches; mutants 27 of 30 and 16 of 20 in control (`tb/mutants.rst`).
+  branches; mutants 27 of 30 and 16 of 20 in control (`tb/mutants.rst`)
+  (r23).
 - Equivalence of the final netlist with the synthesized one, and with the
-  RTL register by register (124 of 48,206 points rest on random cycles).
-- Static drop: 1.60% on VDD and 2.42% on VSS against 3% (r15), with the
-  strengthened grid of the specification, section 9.
-- DRC with no judged marker, routing with no violation, open or short, LVS
-  by trace, crossings, constraints, exceptions, clocks (clock-pin slew
-  27.1 ps at TT, port skew 39.5 ps), corners, parasitics, power (121.2 mW)
-  and the frozen die area.
+  RTL register by register (r23).
+- Setup, hold, slew and capacitance in both modes at SS, TT and FF with the
+  sign-off extraction (r23; the 192 open nets had no parasitics there).
+- Static drop: 1.60% on VDD and 2.42% on VSS against 3% (r23), with the
+  grid of the specification, section 9.
+- DRC with no judged marker, crossings, constraints, exceptions, clocks
+  (port skew 30.4 ps at SS, clock-pin slew 37.6 ps at TT), corners, grid,
+  macros, placement, power (121.8 mW) and the frozen die area (r23).
 - The scan enable as a balanced tree of six levels (342 buffers).
-- The flow's own extraction (`make extract`), equal to sign-off's after the
-  header on r11's database, and the hand-off views (`make views`): GDS,
-  LEF abstract with the reserved M7 tracks left open, Liberty at SS, TT and
-  FF each in its own session, netlist, SDC of both modes, SPEF at each
-  corner. The abstract and the three models are committed in `views/` and
-  compared by sign-off's `rebuilt` check; `scripts/compare_views.tcl`
-  holds each model to the routed block within 1.0 ps.
-- Own checks in `make signoff`, all passing on r15: reset four-state
-  simulation, scan shift (24 chains), farthest-bank read path (5 cycles,
-  +175.1 ps), SLVT share (0.45%), clock report, reserved M7 tracks (0 of
-  27,623 M7 shapes on them), floorplan and scan targets, view comparison.
+- The flow's own extraction (`make extract`) and the hand-off views
+  (`make views`): GDS, LEF abstract with the reserved M7 tracks left open,
+  Liberty at SS, TT and FF each in its own session, netlist, SDC of both
+  modes, SPEF at each corner. The abstract and the three models committed
+  in `views/` are those of run r23; `scripts/compare_views.tcl` held each
+  model to the routed block within 1.0 ps at every corner there, and the
+  abstract's reserved-track check passed (796 of 796 tracks free).
 
 Open:
 
-- The three pending rows above. Run r19 has not yet been taken through
-  its finish stage and a whole `signoff run`.
-- The ECO stage's detailed route: DRT-1231 (no access point) on the SE
-  pins of four flops in r19, one or two a try, 10 to 45 minutes into each
-  of three tries. No new cell lies beside any of them, and three sit at
-  the same x near the east edge; the cause is not known.
-- `make signoff` has not been run as one command from a clean checkout to
-  a finished database; release 1.0 waits on such a run.
-- The wire values fitted to extraction read long nets low. On r19 a repair
-  buffer of 23 loads still extracted 135 ps to its far load, and the
-  placement estimate on the routed database read that path at least 80 ps
-  better than the extraction (+30.6 ps is its worst path on `clk`), so the
-  ECO stage had 50 ps of setup to mend.
-- Hold endpoints whose setup slack is under 60 ps take no delay cell in the
-  ECO stage (14 on r19, -1.6 ps at FF before routing).
-- Clock tree: 168 ps of insertion spread at SS on `clk` in r15 (272 to
-  440 ps). The tree of `flow/cts.tcl` is in r19, whose capture registers at
-  `egr_data` still sit 77 ps earlier than the packer's fill count; its
-  routed insertion has not been measured yet.
+- The three pending rows above. The fix has been through no whole run yet.
+- Release 1.0: a `make signoff` from a clean checkout of one commit with an
+  empty build folder, about five and a half hours at 8 threads (record
+  R09, section 6), has not been run to the end. Runs r19 and r23 ran their
+  stages in one clone at three commits whose flows differ only in the ECO
+  script.
+- The own checks of `make signoff` last ran whole on run r15 (all passed);
+  on r23 the run was stopped after the four-state reset simulation of the
+  RTL, to start the next run.
+- The wire values fitted to extraction read long nets low: r19's extraction
+  read setup 50 ps worse than its global-route repair had left it, and the
+  ECO's swaps make up the difference.
+- One hold endpoint of r23 took no delay cell, since its worst setup path
+  had no LVT cell left to swap (hold +0.7 ps at FF after routing).
+- Clock tree: 286 to 403 ps of insertion at SS on `clk` in r23's model
+  (116 ps spread, against 168 ps in r15).
 - `duplicates` finds the gated-branch matching loop of `flow/cts.tcl`
   repeated from the macro clock matching.
-- The cell count is 68,818 at synthesis against the 50,000 first planned;
-  the specification now gives the measured size by unit (section 3.1).
+- The cell count is 68,756 at synthesis against the 50,000 first planned;
+  the specification gives the measured size by unit (section 3.1).
 
 ## Targets and results
 
@@ -126,26 +127,26 @@ abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r15 sign-off (bench `test=workload`) |
-| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r15 sign-off (bench `test=read_latency`) |
+| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r23 sign-off (bench `test=workload`) |
+| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r23 sign-off (bench `test=read_latency`) |
 | Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +175.1 ps at SS (estimate) | r15, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV, extracted | 0 ps | -58.9 ps WNS, -1,778 ps TNS (estimate) | r15 sign-off |
-| Hold at SS and FF | 0 ps | -2.1 ps at SS, -5.4 ps at FF on 6 endpoints (estimate) | r15 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 135 pins over 320 ps slew at SS | r15 sign-off |
-| SLVT share | at most 28% of cells | 0.45% | r15, `scripts/vt_share.py` |
-| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r15 sign-off |
-| Power, sustained workload | measured | 121.2 mW, 88.3 mW of it in the macros (estimate) | r15 sign-off |
-| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r15 sign-off `macros`, `scripts/check_floorplan.py` |
+| Setup at SS, 5% OCV, extracted | 0 ps | +8.5 ps WNS, 0 TNS (estimate; 192 open nets had no parasitics) | r23 sign-off |
+| Hold at SS and FF | 0 ps | +9.7 ps at SS, +0.7 ps at FF (estimate; as above) | r23 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 296.6 ps of 320 ps at SS, worst load 14.9 of 23.0 fF | r23 sign-off |
+| SLVT share | at most 28% of cells | 0.88% (700 of 79,815) | r23, `scripts/vt_share.py` |
+| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r23 sign-off |
+| Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r23 sign-off |
+| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r23 sign-off `macros`, `scripts/check_floorplan.py` |
 | Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,623 M7 shapes on them | r15, `scripts/m7_reserved.py` |
-| Utilization, frozen outline | 46% | 46.0%, core 148.50 x 237.60 um | r15 sign-off |
-| Die area | at most 36,971 um2 | 36,970 um2 | r15 sign-off |
-| Cells | 100,000 limit | 68,802 at synthesis, 79,293 placed | r15 sign-off |
+| Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r23 sign-off |
+| Die area | at most 36,971 um2 | 36,970 um2 | r23 sign-off |
+| Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r23 sign-off |
 | Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk`, 1 on `reg_clk` | r15, `scripts/check_floorplan.py` |
 | Clock insertion, `clk` | measured | 272 to 440 ps at SS (168 ps spread) | r15, `scripts/clock_report.tcl` |
-| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 27.1 ps, 39.5 ps (within 5% of the period) | r15 sign-off `clocks` |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r15 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r15 sign-off |
-| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r15 sign-off |
+| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 37.6 ps, 30.4 ps at SS (within 5% of the period) | r23 sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r23 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r23 sign-off |
+| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace: 192 open nets (pending); no antenna rules in the kit | r23 sign-off |
 
 ## Building and testing
 
