@@ -165,7 +165,8 @@ Stage  From and to                                   Arrival     Slack
 
 Arrivals count from the launching clock edge and include the clock tree. The
 first and last stages carry the 500 ps port budget. The worst stage of any
-bank is in bank 5, at 175.1 ps of slack (run r15).
+bank is in bank 5, at 175.1 ps of slack (run r15); in run r23 every bank
+reads in 5 cycles and the worst stage is in bank 6, at 199.1 ps.
 
 4 Clocks and resets
 ===================
@@ -246,9 +247,10 @@ on each side of its centre, which is half a wire and the layer's spacing.
 The two tracks between, and every other layer from M1 to M6 and M8, are
 covered by obstructions over the whole block. ``scripts/m7_reserved.py``
 holds the routed database to the reserved tracks, and with ``--lef`` it reads
-the abstract back and holds it to the same tracks. In run r11 it found
-5,546 M7 shapes of the block, none on a reserved track, 796 reserved tracks
-free in the abstract and the 1,592 others covered.
+the abstract back and holds it to the same tracks. In run r23 it found
+27,361 M7 shapes of the block (1,753 of signal nets, the rest of the power
+grid), none on a reserved track, 796 reserved tracks free in the abstract
+and the 1,592 others covered.
 
 6 Abort protocol
 ================

@@ -104,16 +104,21 @@ Open:
   R09, section 6), has not been run to the end. Runs r19 and r23 ran their
   stages in one clone at three commits whose flows differ only in the ECO
   script.
-- The own checks of `make signoff` last ran whole on run r15 (all passed);
-  on r23 the run was stopped after the four-state reset simulation of the
-  RTL, to start the next run.
+- `make signoff` on r23 was stopped after the four-state reset simulation
+  of the RTL, to start the next run; the other own checks were then run one
+  by one on a copy of r23's final database with the commands of
+  `make own-checks` and all passed (175 items: reset simulation of the final
+  netlist, scan shift through 24 chains, read path, SLVT share, clock
+  report, reserved M7 tracks, floorplan and scan targets); the view checks
+  had passed in the run itself.
 - The wire values fitted to extraction read long nets low: r19's extraction
   read setup 50 ps worse than its global-route repair had left it, and the
   ECO's swaps make up the difference.
 - One hold endpoint of r23 took no delay cell, since its worst setup path
   had no LVT cell left to swap (hold +0.7 ps at FF after routing).
-- Clock tree: 286 to 403 ps of insertion at SS on `clk` in r23's model
-  (116 ps spread, against 168 ps in r15).
+- Clock tree: 278 to 431 ps of insertion at SS on `clk` in r23 (153 ps
+  spread, against 168 ps in r15); r19's tree took 4,332 hold delay cells,
+  and r23's ECO 360 more.
 - `duplicates` finds the gated-branch matching loop of `flow/cts.tcl`
   repeated from the macro clock matching.
 - The cell count is 68,756 at synthesis against the 50,000 first planned;
@@ -129,7 +134,7 @@ abstract register-file models are estimates.
 |---|---|---|---|
 | Throughput, sustained workload | at least 980 rows per kcycle | 984 | r23 sign-off (bench `test=workload`) |
 | Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r23 sign-off (bench `test=read_latency`) |
-| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles, worst stage +175.1 ps at SS (estimate) | r15, `scripts/read_path.tcl` |
+| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +199.1 ps at SS in bank 6 (estimate) | r23, `scripts/read_path.tcl` |
 | Setup at SS, 5% OCV, extracted | 0 ps | +8.5 ps WNS, 0 TNS (estimate; 192 open nets had no parasitics) | r23 sign-off |
 | Hold at SS and FF | 0 ps | +9.7 ps at SS, +0.7 ps at FF (estimate; as above) | r23 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 296.6 ps of 320 ps at SS, worst load 14.9 of 23.0 fF | r23 sign-off |
@@ -137,12 +142,12 @@ abstract register-file models are estimates.
 | Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r23 sign-off |
 | Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r23 sign-off |
 | Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r23 sign-off `macros`, `scripts/check_floorplan.py` |
-| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,623 M7 shapes on them | r15, `scripts/m7_reserved.py` |
+| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,361 M7 shapes on them; 796 of 796 free in the abstract | r23, `scripts/m7_reserved.py` |
 | Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r23 sign-off |
 | Die area | at most 36,971 um2 | 36,970 um2 | r23 sign-off |
 | Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r23 sign-off |
-| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk`, 1 on `reg_clk` | r15, `scripts/check_floorplan.py` |
-| Clock insertion, `clk` | measured | 272 to 440 ps at SS (168 ps spread) | r15, `scripts/clock_report.tcl` |
+| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r23, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| Clock insertion, `clk` | measured | 278 to 431 ps at SS (153 ps spread) | r23, `scripts/clock_report.tcl` |
 | Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 37.6 ps, 30.4 ps at SS (within 5% of the period) | r23 sign-off `clocks` |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | r23 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r23 sign-off |
@@ -166,15 +171,17 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply fails it), `scripts/check_floorplan.py` (utilization,
 keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
-placed database. In a clean clone of commit f7224fb with an empty HOME,
-`.ci/run` passed in 34 minutes at 4 threads, beside a detailed route of
-another run (run r20; 18.7 minutes alone at commit 257a40b). Later commits
-change only the ECO script, which CI does not run, and documents.
+placed database. In a clean clone of commit c5d08e7 with an empty HOME,
+`.ci/run` passed in 34 minutes at 4 threads, beside the detailed route of
+another run (run r24 in `runs/table.csv`; 18.7 minutes alone at commit
+257a40b). Later commits change the ECO script, which CI does not run,
+views and documents.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `extract` (OpenRCX with the kit's rules, one SPEF a corner), `eco` (SLVT
 swaps on failing setup paths and delay cells at hold endpoints, on the
-routed database with its extraction), `finish` (fill, DEF,
+routed database with its extraction, then the whole block routed again),
+`finish` (fill, DEF,
 netlist, GDS and the final extraction), `views` (the hand-off views and
 their checks), `picture` (the floorplan picture), `bumps` (the drop
 analysis's feed points in `signoff/bumps.toml`, generated from the power
@@ -183,7 +190,8 @@ grid) and `signoff` (the whole rebuild to GDS, the views, the whole
 `runs/signoff.csv`). Each stage
 saves `build/flumendosa/<n>_<stage>.odb` and reruns only when the content
 of its inputs changes. `THREADS` (default 8), `BUILD` and `LANES` (default
-24, `flow/settings.mk`) are make variables, and the figures in this file
+24, `flow/settings.mk`) are make variables; placement always runs at 4
+threads, since its result depends on the count. The figures in this file
 come from runs at 8 threads.
 
 ## Repository
