@@ -143,6 +143,11 @@ delay cells, with one endpoint short of setup, as in r23, and gave a global
 route to 192 nets within one routing cell before it took out the 79,612
 wires. RUN_R25_STATUS
 
+Run r26 is ``.ci/run`` in a clean clone of commit c5d08e7 with an empty HOME
+at 4 threads, beside r23's detailed route. It passed in 34 minutes
+(2,050 s): sign-off's function checks, placement (70,915 cells, -0.1 ps),
+the placed-design gates, the floorplan check and the early sign-off run.
+
 6 What this leaves
 ==================
 

@@ -32,4 +32,5 @@ r19,fcced8e,ECO swaps and delay cells (not rerouted; route stopped on DRT-1231),
 r21,a67788f,ECO swaps and delay cells (not rerouted; route stopped on DRT-1231),24,,,16.4,0.0,0.9,,,r09_eco_route_r23.rst
 r22,a67788f,clock tree (clean clone; databases equal to r19's),24,79117,,4.0,,-0.0,,,r09_eco_route_r23.rst
 r23,c5d08e7,ECO full reroute (sign-off; 192 nets open),24,79815,12100,8.5,0.0,0.7,0,0,r09_eco_route_r23.rst
-r24,c5d08e7,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r09_eco_route_r23.rst
+r26,c5d08e7,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r09_eco_route_r23.rst
+r24,666b953,ECO open nets routed among kept wires (stopped on DRT-1231),24,,,,,,,,r09_eco_route_r23.rst

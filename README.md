@@ -173,7 +173,7 @@ keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
 placed database. In a clean clone of commit c5d08e7 with an empty HOME,
 `.ci/run` passed in 34 minutes at 4 threads, beside the detailed route of
-another run (run r24 in `runs/table.csv`; 18.7 minutes alone at commit
+another run (run r26 in `runs/table.csv`; 18.7 minutes alone at commit
 257a40b). Later commits change the ECO script, which CI does not run,
 views and documents.
 
