@@ -7,9 +7,9 @@ engine, holds them in a 128-row staging array, and recompresses the reduced
 rows for egress. It is one flat level, `flumendosa`, in ASAP7 at 1.0 GHz,
 with 16 register-file macros.
 
-![Floorplan of run r15](runs/layout_floorplan.png)
+![Floorplan of run r23](runs/layout_floorplan.png)
 
-The finished layout of run r15 with routing hidden: segment buffer macros
+The finished layout of run r23 with routing hidden: segment buffer macros
 (S0 to S7) in two columns on the west edge, staging array macros (B0 to B7)
 on the east edge, the expander's units in the upper half and the
 recompressor in the lower half. Cells are coloured by unit; gates and
