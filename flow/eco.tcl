@@ -409,16 +409,7 @@ if {[llength $open] > 0} {
   error "eco: [llength $open] nets have no wire after the route, among them [lindex $open 0]"
 }
 
-set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-  set handle [open $build/eco_drc.rpt r]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+set violations [drc_markers $build/eco_drc.rpt]
 set handle [open $build/eco_summary.txt a]
 puts $handle [format "%-10s %d drc markers" "routed" $violations]
 close $handle

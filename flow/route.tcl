@@ -109,16 +109,7 @@ write_db $build/6_route.odb
 # Reports
 # ============================================================================
 
-set violations 0
-if {[file exists $build/route_drc.rpt]} {
-  set handle [open $build/route_drc.rpt r]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+set violations [drc_markers $build/route_drc.rpt]
 set handle [open $build/route_summary.txt a]
 puts $handle [format "%-14s %d" "drc markers" $violations]
 close $handle

@@ -185,3 +185,20 @@ proc open_stage {input} {
 
   set_dont_use $::dont_use_cells
 }
+
+# Markers in a DRC report of the detailed router; the router writes the
+# report even when it is empty
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    error "no DRC report $report from the detailed router"
+  }
+  set count 0
+  set handle [open $report r]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
