@@ -126,12 +126,16 @@ $(ROUTE_SPEF) &: $(BUILD)/extract.stamp
 
 extract: $(ROUTE_SPEF)
 
-# Timing ECO on the routed database with its extracted parasitics
+# Timing ECO on the routed database with its extracted parasitics. It routes
+# the whole block again, so it runs at a fixed thread count, that of run r25,
+# whose views are committed
+ECO_THREADS := 14
+
 $(BUILD)/eco.stamp: $(BUILD)/6_route.odb $(ROUTE_SPEF) flow/eco.tcl constraints/func.sdc $(SETUP) FORCE
-	$(call stamp,)
+	$(call stamp,THREADS=$(ECO_THREADS))
 
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
-	$(call run,$(OPENROAD_RUN) flow/eco.tcl,6_eco)
+	$(call run,THREADS=$(ECO_THREADS) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl,6_eco)
 
 eco: $(BUILD)/6_eco.odb
 

@@ -17,10 +17,11 @@ Flumendosa-PDX Specification, section 7.1.
 Every figure in these notes names the run that produced it. Run r11 is the
 routed design of commit 820f792, run r15 that of commits 20898b9 and d73dad0.
 Run r23 is the routed design of commit 1ab54a9 with the ECO stage of commit
-c5d08e7, whose timing models and pin order are those committed with the
-block and were written by ``make views``; its abstract equals r15's. None is
-signed off, and the open items are listed in the README. Figures of earlier
-runs that are not yet restated for run r23 keep their run's name. Figures
+c5d08e7. Run r25 is the same routed design with the ECO stage of commit
+ed0b93c; it gives SIGNOFF PASS, and its timing models and pin order are
+those committed with the block, written by ``make views``; its abstract
+equals r15's. The open items are listed in the README. Figures of earlier
+runs that are not yet restated for run r25 keep their run's name. Figures
 that rest on the register files' typical-only views are estimates.
 
 2 Pin order
@@ -165,8 +166,8 @@ Stage  From and to                                   Arrival     Slack
 
 Arrivals count from the launching clock edge and include the clock tree. The
 first and last stages carry the 500 ps port budget. The worst stage of any
-bank is in bank 5, at 175.1 ps of slack (run r15); in run r23 every bank
-reads in 5 cycles and the worst stage is in bank 6, at 199.1 ps.
+bank is in bank 5, at 175.1 ps of slack (run r15); in run r25 every bank
+reads in 5 cycles and the worst stage is in bank 6, at 194.8 ps.
 
 4 Clocks and resets
 ===================
@@ -186,15 +187,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r23 states them
+the registers, as the timing model of run r25 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        286.3 to 402.7 ps   219.0 to 307.1 ps   179.8 to 253.3 ps
-``reg_clk``    60.2 to 69.2 ps     45.3 to 52.3 ps     36.8 to 43.0 ps
+``clk``        286.1 to 402.4 ps   218.8 to 306.9 ps   179.6 to 253.2 ps
+``reg_clk``    60.3 to 69.3 ps     45.3 to 52.3 ps     36.9 to 43.1 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -247,8 +248,8 @@ on each side of its centre, which is half a wire and the layer's spacing.
 The two tracks between, and every other layer from M1 to M6 and M8, are
 covered by obstructions over the whole block. ``scripts/m7_reserved.py``
 holds the routed database to the reserved tracks, and with ``--lef`` it reads
-the abstract back and holds it to the same tracks. In run r23 it found
-27,361 M7 shapes of the block (1,753 of signal nets, the rest of the power
+the abstract back and holds it to the same tracks. In run r25 it found
+27,344 M7 shapes of the block (1,736 of signal nets, the rest of the power
 grid), none on a reserved track, 796 reserved tracks free in the abstract
 and the 1,592 others covered.
 
@@ -270,7 +271,7 @@ Flumendosa-PDX Interface Specification, section 5.3.
 The block has 24 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``, both at 100 MHz,
 with ``scan_en`` and ``test_mode`` high. Every flop is on a chain, and the
-register files are not scanned. The chain lengths of run r23 are given in the
+register files are not scanned. The chain lengths of run r25 are given in the
 table below.
 
 ==============  ===========  ======================  ================
@@ -417,8 +418,8 @@ and any arc in one that the other lacks, fails the check.
 
 The tolerance follows from what a correct model can differ by, which is the
 Liberty's printed digits (0.00001 ps) and the linear reading of its load
-table between the driving cell's own points. Runs r11 and r23 gave 0.00 ps
-at every corner. The smallest fault that the check must catch, a driving cell left on
+table between the driving cell's own points. Runs r11, r23 and r25 gave
+0.00 ps at every corner. The smallest fault that the check must catch, a driving cell left on
 the clock ports, moved every figure by 7 to 15 ps at SS in run r11, so 1.0 ps
 lies well between the two. A model of another corner moves the figures by far
 more. The FF model compared at SS in run r11 put 6,658 figures beyond the
@@ -430,21 +431,21 @@ them as figures without failing. At the constraints' load of 10 fF the
 model's latest output delay was up to 3.1 ps earlier than the block's at SS,
 because its table extends the load at the driving cell alone and leaves out
 the wire behind it. The model has one clock-to-output figure, the latest, and
-the block's earliest output delay was up to 27.2 ps earlier than it at SS and
+the block's earliest output delay was up to 27.1 ps earlier than it at SS and
 14.0 ps at FF. A neighbour's input timed against the model is therefore
-optimistic by up to 3.1 ps in setup and 27.2 ps in hold (4.4 ps and 26.0 ps
+optimistic by up to 3.1 ps in setup and 27.1 ps in hold (4.4 ps and 26.0 ps
 in run r11). The chip must leave these margins on paths from the block's
 outputs, or time them flat with the netlist and parasitics of section 9.1.
-The figures of run r23 are given in the table below.
+The figures of run r25 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r23)             SS           TT           FF
+Block less model (run r25)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +3.10 ps     +2.65 ps     +2.49 ps
-Output delay at 10 fF, earliest        -27.18 ps    -18.49 ps    -13.96 ps
+Output delay at 10 fF, latest          +3.10 ps     +2.64 ps     +2.50 ps
+Output delay at 10 fF, earliest        -27.13 ps    -18.58 ps    -13.96 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views

@@ -141,7 +141,34 @@ by ``make signoff``, in the same clone, at 14 threads (the machine had
 nothing else to run). The stage swapped 399 cells to SLVT and added 360
 delay cells, with one endpoint short of setup, as in r23, and gave a global
 route to 192 nets within one routing cell before it took out the 79,612
-wires. RUN_R25_STATUS
+wires. Its summary matches r23's up to the route::
+
+    start      setup    -50.3 ps  tns     -730.6 ps  hold     -2.4 ps
+    setup      setup     16.4 ps  tns        0.0 ps  hold     -2.8 ps
+    repaired   setup     16.4 ps  tns        0.0 ps  hold      0.9 ps
+    placed     setup     16.4 ps  tns        0.0 ps  hold    -21.2 ps
+    routed     0 drc markers
+
+The router ended with no violation after six iterations (32,931, 6,634,
+5,268, 179, 1 and 0) in 64 minutes at 14 threads, with a peak of 40.3 GB,
+and no signal net was left without wire. The stage was followed by
+``make views`` and, once the new models were copied into ``views/``, by
+``make signoff``, so that ``rebuilt`` compared the models that the run had
+just written; ``signoff/pending`` was emptied first, since none of its rows
+had anything left under them.
+
+The whole ``signoff run`` of r25 (32 minutes at 14 jobs) ends::
+
+    SIGNOFF PASS flumendosa: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+Setup +13.4 ps at SS (``u_recompressor.prefix_pass`` to ``token_data[45]``),
+hold +0.3 ps at FF (``skid_token[1]`` to ``tok_chunk_end``) and +8.6 ps at
+SS, in both modes; no pin over the slew limit (worst 291.6 ps at SS); no
+open, short or routing violation; LVS by trace clean; IR drop 1.60% VDD and
+2.42% VSS; port skew 30.4 ps at SS, clock-pin slew 38.0 ps at TT; power
+121.8 mW. The own checks of ``make signoff`` all passed (175 items on a copy
+of the final database, then the reset simulations in the make itself).
 
 Run r26 is ``.ci/run`` in a clean clone of commit c5d08e7 with an empty HOME
 at 4 threads, beside r23's detailed route. It passed in 34 minutes
@@ -151,11 +178,9 @@ the placed-design gates, the floorplan check and the early sign-off run.
 6 What this leaves
 ==================
 
-- Run r23's sign-off is the latest whole one: 23 checks passed; routing,
-  lvs and parasitics failed on the 192 open nets, slack and electrical only
-  on their pending rows, which had nothing left under them and are removed,
-  and ``rebuilt`` on the views of r15, which are now replaced by r23's.
-- The fix of the open nets has not yet been through a whole sign-off run.
+- Run r25 gives SIGNOFF PASS. Its views are committed, and the ECO stage
+  is pinned to 14 threads, as r25 ran it, so that a clean run repeats it.
+- Hold at FF has 0.3 ps to spare.
 - Release 1.0 needs a ``make signoff`` from a clean checkout of one commit
   with an empty build folder. At 8 threads that is about five and a half
   hours: synthesis to the clock tree 33 minutes (r22), global route and

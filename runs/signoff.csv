@@ -7,11 +7,11 @@ flumendosa,core_area_um2,35283.6
 flumendosa,die_area_um2,36970.2
 flumendosa,excepted_endpoints,200
 flumendosa,exceptions,16
-flumendosa,hold_slack_ns,0.000686
+flumendosa,hold_slack_ns,0.000324
 flumendosa,max_delays_ns,11
 flumendosa,period_ns,1
-flumendosa,power_mw,121.829
-flumendosa,setup_slack_ns,0.00846
+flumendosa,power_mw,121.832
+flumendosa,setup_slack_ns,0.013405
 flumendosa,synth_cells,68756
 flumendosa,timed_endpoints,64066
-flumendosa,wire_length_um,772517
+flumendosa,wire_length_um,772728

@@ -18,29 +18,27 @@ buffers are left grey.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The latest
-whole sign-off run is that of run r23: the flow of run r19 (commit 1ab54a9)
-through detailed routing and extraction, then the ECO stage of commit
-c5d08e7, finish, views and `signoff run` by `make signoff` at 8 threads, in
-one clone. Run r22, a clean clone of commit a67788f, rebuilt r19's
-synthesized netlist, grid, placement and clock tree byte for byte, so r19's
-stages stand for a clean run of the current flow. Run r23's records are
-`runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures below name their
-run.
+Run r25 gives SIGNOFF PASS: every check of the whole `signoff run` passed
+or had nothing to judge, and every own check passed. Release 1.0 has not
+been made, since r25 did not run as one `make signoff` from a clean
+checkout: its stages up to detailed routing and extraction are those of run
+r19 (commit 1ab54a9, placement at 4 threads, later stages at 8), and its ECO
+stage, finish, views, sign-off and own checks ran at commit ed0b93c at 14
+threads in the same clone, whose earlier stamps match that commit. Run
+r22, a clean clone of commit a67788f, rebuilt r19's synthesized netlist,
+grid, placement and clock tree byte for byte, so those stages stand for a
+clean run. The flow of the current commit pins the ECO stage at 14
+threads, so that a clean `make signoff` repeats r25 and its committed views.
+The records are `runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures
+below name their run.
 
-Run r23's sign-off passed 23 checks, among them slack (setup +8.5 ps at SS,
-hold +0.7 ps at FF and +9.7 ps at SS, in both modes), electrical (0 pins over
-the slew or capacitance limit, worst slew 296.6 ps against 320 ps), DRC,
-IR drop, clocks and power. It failed routing, lvs and parasitics, which found
-192 delay-cell output nets open, `rebuilt`, which compared the views of run
-r15 that were committed then, and slack and electrical also on their pending
-rows, under which nothing failed any more. Those rows are removed, r23's
-views are committed, and `signoff/pending` now holds the open nets:
-
-| Item | Figure (run r23, commit c5d08e7) | Cause and fix |
-|---|---|---|
-| `routing:opens`, `lvs:opens` | 192 of 80,427 signal nets open | The ECO's delay cells sit beside the flops that they feed, so each output net lies in one routing cell; the incremental global router gave such nets no route and the detailed router left them unrouted with no violation. Commit aeec6f6 gives them a global route before the ECO's whole-block route and fails the stage on any net left without wire; run r25 is taking it through the ECO stage |
-| `parasitics:*` | the same 192 nets without parasitics at SS, TT and FF | as above |
+Run r25's sign-off (29 passed; frozen, antenna, levels, faults and record not applicable): setup +13.4 ps at SS,
+hold +0.3 ps at FF and +8.6 ps at SS in both modes, no pin over the
+slew or capacitance limit (worst slew 291.6 ps against 320 ps at SS), no
+open, short or routing violation, DRC with no judged marker, LVS by trace
+clean, IR drop 1.60% on VDD and 2.42% on VSS, power 121.8 mW, and the
+committed views equal to those that the run wrote. `signoff/pending` is
+empty.
 
 What the last runs changed, against run r15 (records R08 and R09):
 
@@ -53,16 +51,19 @@ What the last runs changed, against run r15 (records R08 and R09):
 - ECO stage. `repair_timing` cannot run on the routed database (RSZ-0074,
   or a crash in the router's callback). The stage swaps the LVT cells of
   every path under 10 ps at SS to their SLVT twins, which have the same
-  pins and outline (399 cells in r23: -50.3 ps to +16.4 ps on the flow's
+  pins and outline (399 cells in r25: -50.3 ps to +16.4 ps on the flow's
   extraction), and puts delay cells at the hold endpoints under 5 ps at FF
-  (360 in r23). The router could not take the changed nets alone among the
-  kept wires: pin access worked out with those wires in place left some
-  pins with none (DRT-1231 on untouched flops' SE pins in r19 and r21, on a
-  D pin in r24). The stage now takes every signal wire out, works out pin
+  (360). The router could not take the changed nets alone among the kept
+  wires: pin access worked out with those wires in place left some pins
+  with none (DRT-1231 on untouched flops' SE pins in r19 and r21, on a D
+  pin in r24). The stage now takes every signal wire out, works out pin
   access again and routes the whole block along the kept global routes
-  (92 minutes and 37.3 GB at 8 threads in r23).
-- Placement runs at 4 threads whatever `THREADS` says, since its result
-  depends on the count.
+  (64 minutes and 40.3 GB at 14 threads in r25). Nets whose pins lie in one
+  routing cell get a global route first (192 delay-cell nets, which the
+  incremental global router left without one and run r23's sign-off found
+  open), and the stage fails on any net left without wire.
+- Placement runs at 4 threads and the ECO stage at 14, whatever `THREADS`
+  says, since their results depend on the count.
 
 The RTL is frozen at `LANES` = 24. Two changes were made under the freeze,
 each for a reported path, and are recorded in the specification's RTL
@@ -74,51 +75,41 @@ Closed:
 - Specification, interface, design review (R1 to R10, S1 to S3) and
   integration notes in `doc/`, the Python reference model with 37 tests in
   `model/`.
-- All ten testbench runs pass on the RTL and, in `gatesim`, on the
-  synthesized and final netlists; coverage 99.8% of lines and 99.7% of
-  branches; mutants 27 of 30 and 16 of 20 in control (`tb/mutants.rst`)
-  (r23).
-- Equivalence of the final netlist with the synthesized one, and with the
-  RTL register by register (r23).
-- Setup, hold, slew and capacitance in both modes at SS, TT and FF with the
-  sign-off extraction (r23; the 192 open nets had no parasitics there).
-- Static drop: 1.60% on VDD and 2.42% on VSS against 3% (r23), with the
-  grid of the specification, section 9.
-- DRC with no judged marker, crossings, constraints, exceptions, clocks
-  (port skew 30.4 ps at SS, clock-pin slew 37.6 ps at TT), corners, grid,
-  macros, placement, power (121.8 mW) and the frozen die area (r23).
+- The whole sign-off of run r25: all ten testbench runs on the RTL and, in
+  `gatesim`, on the synthesized and final netlists; coverage 99.8% of lines
+  and 99.7% of branches; mutants 27 of 30 and 16 of 20 in control
+  (`tb/mutants.rst`); equivalence; crossings; setup, hold, slew and
+  capacitance in both modes at SS, TT and FF with the sign-off extraction;
+  routing, DRC, LVS by trace; grid and static drop (1.60% VDD, 2.42% VSS
+  against 3%); clocks (port skew 30.4 ps at SS, clock-pin slew 38.0 ps at
+  TT); power 121.8 mW; the frozen die area; the committed views.
+- Every own check of `make signoff` on r25 (reset four-state simulation of
+  the RTL and the final netlist, scan shift through 24 chains, read path,
+  SLVT share, clock report, reserved M7 tracks, floorplan and scan targets,
+  view comparison and abstract check).
 - The scan enable as a balanced tree of six levels (342 buffers).
 - The flow's own extraction (`make extract`) and the hand-off views
   (`make views`): GDS, LEF abstract with the reserved M7 tracks left open,
   Liberty at SS, TT and FF each in its own session, netlist, SDC of both
   modes, SPEF at each corner. The abstract and the three models committed
-  in `views/` are those of run r23; `scripts/compare_views.tcl` held each
-  model to the routed block within 1.0 ps at every corner there, and the
+  in `views/` are those of run r25; `scripts/compare_views.tcl` held each
+  model to the routed block within 1.0 ps at every corner, and the
   abstract's reserved-track check passed (796 of 796 tracks free).
 
 Open:
 
-- The three pending rows above. The fix has been through no whole run yet.
 - Release 1.0: a `make signoff` from a clean checkout of one commit with an
-  empty build folder, about five and a half hours at 8 threads (record
-  R09, section 6), has not been run to the end. Runs r19 and r23 ran their
-  stages in one clone at three commits whose flows differ only in the ECO
-  script.
-- `make signoff` on r23 was stopped after the four-state reset simulation
-  of the RTL, to start the next run; the other own checks were then run one
-  by one on a copy of r23's final database with the commands of
-  `make own-checks` and all passed (175 items: reset simulation of the final
-  netlist, scan shift through 24 chains, read path, SLVT share, clock
-  report, reserved M7 tracks, floorplan and scan targets); the view checks
-  had passed in the run itself.
+  empty build folder has not been run to the end. At the pinned thread
+  counts it takes about five hours (record R09, section 6).
+- Hold at FF has 0.3 ps to spare in r25 (`tok_chunk_end`); one endpoint
+  took no delay cell in the ECO, since its worst setup path had no LVT cell
+  left to swap.
 - The wire values fitted to extraction read long nets low: r19's extraction
   read setup 50 ps worse than its global-route repair had left it, and the
   ECO's swaps make up the difference.
-- One hold endpoint of r23 took no delay cell, since its worst setup path
-  had no LVT cell left to swap (hold +0.7 ps at FF after routing).
-- Clock tree: 278 to 431 ps of insertion at SS on `clk` in r23 (153 ps
+- Clock tree: 278 to 431 ps of insertion at SS on `clk` in r25 (153 ps
   spread, against 168 ps in r15); r19's tree took 4,332 hold delay cells,
-  and r23's ECO 360 more.
+  and the ECO 360 more.
 - `duplicates` finds the gated-branch matching loop of `flow/cts.tcl`
   repeated from the macro clock matching.
 - The cell count is 68,756 at synthesis against the 50,000 first planned;
@@ -132,26 +123,26 @@ abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r23 sign-off (bench `test=workload`) |
-| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r23 sign-off (bench `test=read_latency`) |
-| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +199.1 ps at SS in bank 6 (estimate) | r23, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV, extracted | 0 ps | +8.5 ps WNS, 0 TNS (estimate; 192 open nets had no parasitics) | r23 sign-off |
-| Hold at SS and FF | 0 ps | +9.7 ps at SS, +0.7 ps at FF (estimate; as above) | r23 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 296.6 ps of 320 ps at SS, worst load 14.9 of 23.0 fF | r23 sign-off |
-| SLVT share | at most 28% of cells | 0.88% (700 of 79,815) | r23, `scripts/vt_share.py` |
-| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r23 sign-off |
-| Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r23 sign-off |
-| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r23 sign-off `macros`, `scripts/check_floorplan.py` |
-| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,361 M7 shapes on them; 796 of 796 free in the abstract | r23, `scripts/m7_reserved.py` |
-| Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r23 sign-off |
-| Die area | at most 36,971 um2 | 36,970 um2 | r23 sign-off |
-| Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r23 sign-off |
-| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r23, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
-| Clock insertion, `clk` | measured | 278 to 431 ps at SS (153 ps spread) | r23, `scripts/clock_report.tcl` |
-| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 37.6 ps, 30.4 ps at SS (within 5% of the period) | r23 sign-off `clocks` |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r23 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r23 sign-off |
-| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace: 192 open nets (pending); no antenna rules in the kit | r23 sign-off |
+| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r25 sign-off (bench `test=workload`) |
+| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r25 sign-off (bench `test=read_latency`) |
+| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +194.8 ps at SS in bank 6 (estimate) | r25, `scripts/read_path.tcl` |
+| Setup at SS, 5% OCV, extracted | 0 ps | +13.4 ps WNS, 0 TNS (estimate) | r25 sign-off |
+| Hold at SS and FF | 0 ps | +8.6 ps at SS, +0.3 ps at FF (estimate) | r25 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 291.6 ps of 320 ps at SS, worst load 14.4 of 23.0 fF | r25 sign-off |
+| SLVT share | at most 28% of cells | 0.88% (700 of 79,815) | r25, `scripts/vt_share.py` |
+| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r25 sign-off |
+| Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r25 sign-off |
+| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r25 sign-off `macros`, `scripts/check_floorplan.py` |
+| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,344 M7 shapes on them; 796 of 796 free in the abstract | r25, `scripts/m7_reserved.py` |
+| Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r25 sign-off |
+| Die area | at most 36,971 um2 | 36,970 um2 | r25 sign-off |
+| Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r25 sign-off |
+| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r25, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| Clock insertion, `clk` | measured | 278 to 431 ps at SS (153 ps spread) | r25, `scripts/clock_report.tcl` |
+| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 38.0 ps, 30.4 ps at SS (within 5% of the period) | r25 sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r25 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r25 sign-off |
+| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r25 sign-off |
 
 ## Building and testing
 
