@@ -28,7 +28,8 @@ threads in the same clone, whose earlier stamps match that commit. Run
 r22, a clean clone of commit a67788f, rebuilt r19's synthesized netlist,
 grid, placement and clock tree byte for byte, so those stages stand for a
 clean run. The flow of the current commit pins the ECO stage at 14
-threads, so that a clean `make signoff` repeats r25 and its committed views.
+threads, as r25 ran it, so that a clean `make signoff` should repeat r25
+and its committed views; that has not been run.
 The records are `runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures
 below name their run.
 
