@@ -18,11 +18,14 @@ Every figure in these notes names the run that produced it. Run r11 is the
 routed design of commit 820f792, run r15 that of commits 20898b9 and d73dad0.
 Run r23 is the routed design of commit 1ab54a9 with the ECO stage of commit
 c5d08e7. Run r25 is the same routed design with the ECO stage of commit
-ed0b93c; it gives SIGNOFF PASS, and its timing models and pin order are
-those committed with the block, written by ``make views``; its abstract
-equals r15's. The open items are listed in the README. Figures of earlier
-runs that are not yet restated for run r25 keep their run's name. Figures
-that rest on the register files' typical-only views are estimates.
+ed0b93c; it gives SIGNOFF PASS, and its timing models are those committed
+with the block, written by ``make views``; its abstract equals r15's. Run
+r27 is release 1.0: ``make signoff`` in a clean checkout of commit a6328ab,
+which gives SIGNOFF PASS under the release bars. Its databases, abstract
+and timing models are byte for byte r25's, so every r25 figure below is
+r27's too; the pin order is generated from r27. The open items are listed
+in the README. Figures of earlier runs that are not yet restated for run
+r25 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========

@@ -35,3 +35,5 @@ r23,c5d08e7,ECO full reroute (sign-off; 192 nets open),24,79815,12100,8.5,0.0,0.
 r26,c5d08e7,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r09_eco_route_r23.rst
 r24,666b953,ECO open nets routed among kept wires (stopped on DRT-1231),24,,,,,,,,r09_eco_route_r23.rst
 r25,ed0b93c,ECO whole-block reroute with local-net routes (sign-off PASS),24,79815,12100,13.4,0.0,0.3,0,0,r09_eco_route_r23.rst
+r27,a6328ab,release: make signoff from a clean clone (SIGNOFF PASS with --release),24,79815,12100,13.4,0.0,0.3,0,0,r10_release.rst
+r28,a6328ab,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r10_release.rst

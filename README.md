@@ -18,28 +18,25 @@ buffers are left grey.
 
 ## Status
 
-Run r25 gives SIGNOFF PASS: every check of the whole `signoff run` passed
-or had nothing to judge, and every own check passed. Release 1.0 has not
-been made, since r25 did not run as one `make signoff` from a clean
-checkout: its stages up to detailed routing and extraction are those of run
-r19 (commit 1ab54a9, placement at 4 threads, later stages at 8), and its ECO
-stage, finish, views, sign-off and own checks ran at commit ed0b93c at 14
-threads in the same clone, whose earlier stamps match that commit. Run
-r22, a clean clone of commit a67788f, rebuilt r19's synthesized netlist,
-grid, placement and clock tree byte for byte, so those stages stand for a
-clean run. The flow of the current commit pins the ECO stage at 14
-threads, as r25 ran it, so that a clean `make signoff` should repeat r25
-and its committed views; that has not been run.
-The records are `runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures
-below name their run.
+Release 1.0 is commit a6328ab. Run r27, `make signoff` in a clean clone of
+that commit with an empty HOME and build folder, gives SIGNOFF PASS under
+`signoff run --release` (30 passed; frozen, antenna, levels and faults not
+applicable), and every own check of `make signoff` passes. Every database
+of r27, from the synthesized netlist to the final database, is byte for
+byte that of run r25, whose stages had run in one working clone over
+several commits, and the LEF abstract and Liberty models that it wrote
+equal the committed ones. The records are `runs/r10_release.rst`,
+`runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures below name
+their run, and r25's figures are r27's.
 
-Run r25's sign-off (29 passed; frozen, antenna, levels, faults and record not applicable): setup +13.4 ps at SS,
-hold +0.3 ps at FF and +8.6 ps at SS in both modes, no pin over the
-slew or capacitance limit (worst slew 291.6 ps against 320 ps at SS), no
-open, short or routing violation, DRC with no judged marker, LVS by trace
-clean, IR drop 1.60% on VDD and 2.42% on VSS, power 121.8 mW, and the
-committed views equal to those that the run wrote. `signoff/pending` is
-empty.
+Run r27's sign-off: setup +13.4 ps at SS, hold +0.3 ps at FF and +8.6 ps
+at SS in both modes, no pin over the slew or capacitance limit (worst slew
+291.6 ps against 320 ps at SS), no open, short or routing violation, DRC
+with no judged marker, LVS by trace clean, IR drop 1.60% on VDD and 2.42%
+on VSS, power 121.8 mW, every main figure within 2% of
+`runs/signoff.csv`, and the committed views equal to those that the run
+wrote. `signoff/pending` is empty. The run took about 4 h 40 min at the
+pinned thread counts (record R10).
 
 What the last runs changed, against run r15 (records R08 and R09):
 
@@ -76,7 +73,10 @@ Closed:
 - Specification, interface, design review (R1 to R10, S1 to S3) and
   integration notes in `doc/`, the Python reference model with 37 tests in
   `model/`.
-- The whole sign-off of run r25: all ten testbench runs on the RTL and, in
+- Release 1.0 (commit a6328ab): one `make signoff` from a clean checkout
+  with an empty build folder, run r27, to SIGNOFF PASS under `--release`,
+  the ECO stage included (record R10).
+- The whole sign-off of runs r25 and r27: all ten testbench runs on the RTL and, in
   `gatesim`, on the synthesized and final netlists; coverage 99.8% of lines
   and 99.7% of branches; mutants 27 of 30 and 16 of 20 in control
   (`tb/mutants.rst`); equivalence; crossings; setup, hold, slew and
@@ -84,7 +84,7 @@ Closed:
   routing, DRC, LVS by trace; grid and static drop (1.60% VDD, 2.42% VSS
   against 3%); clocks (port skew 30.4 ps at SS, clock-pin slew 38.0 ps at
   TT); power 121.8 mW; the frozen die area; the committed views.
-- Every own check of `make signoff` on r25 (reset four-state simulation of
+- Every own check of `make signoff` on r25 and r27 (reset four-state simulation of
   the RTL and the final netlist, scan shift through 24 chains, read path,
   SLVT share, clock report, reserved M7 tracks, floorplan and scan targets,
   view comparison and abstract check).
@@ -93,15 +93,12 @@ Closed:
   (`make views`): GDS, LEF abstract with the reserved M7 tracks left open,
   Liberty at SS, TT and FF each in its own session, netlist, SDC of both
   modes, SPEF at each corner. The abstract and the three models committed
-  in `views/` are those of run r25; `scripts/compare_views.tcl` held each
+  in `views/` are those of run r25, which r27 rebuilt byte for byte; `scripts/compare_views.tcl` held each
   model to the routed block within 1.0 ps at every corner, and the
   abstract's reserved-track check passed (796 of 796 tracks free).
 
 Open:
 
-- Release 1.0: a `make signoff` from a clean checkout of one commit with an
-  empty build folder has not been run to the end. At the pinned thread
-  counts it takes about five hours (record R09, section 6).
 - Hold at FF has 0.3 ps to spare in r25 (`tok_chunk_end`); one endpoint
   took no delay cell in the ECO, since its worst setup path had no LVT cell
   left to swap.
@@ -119,8 +116,9 @@ Open:
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that produced it. Figures that rest on the
-abstract register-file models are estimates.
+measured figure, with the run that produced it. Release run r27 repeated
+every database and figure of run r25 exactly (record R10). Figures that
+rest on the abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -163,11 +161,10 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply fails it), `scripts/check_floorplan.py` (utilization,
 keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
-placed database. In a clean clone of commit c5d08e7 with an empty HOME,
-`.ci/run` passed in 34 minutes at 4 threads, beside the detailed route of
-another run (run r26 in `runs/table.csv`; 18.7 minutes alone at commit
-257a40b). Later commits change the ECO script, which CI does not run,
-views and documents.
+placed database. In a clean clone of commit a6328ab with an empty HOME,
+`.ci/run` passed in 35 minutes at 4 threads, beside the first stages of
+the release run (run r28 in `runs/table.csv`; 18.7 minutes alone at commit
+257a40b). Later commits change only documents and records.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `extract` (OpenRCX with the kit's rules, one SPEF a corner), `eco` (SLVT
@@ -179,12 +176,15 @@ their checks), `picture` (the floorplan picture), `bumps` (the drop
 analysis's feed points in `signoff/bumps.toml`, generated from the power
 grid) and `signoff` (the whole rebuild to GDS, the views, the whole
 `signoff run` and every own check; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`). Each stage
+`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars,
+as run r27 did). Each stage
 saves `build/flumendosa/<n>_<stage>.odb` and reruns only when the content
 of its inputs changes. `THREADS` (default 8), `BUILD` and `LANES` (default
 24, `flow/settings.mk`) are make variables; placement always runs at 4
-threads, since its result depends on the count. The figures in this file
-come from runs at 8 threads.
+threads and the ECO stage at 14, since their results depend on the count.
+The figures in this file come from runs at 8 threads for the other stages.
+From a clean checkout, `make signoff` takes about 4 h 40 min and peaks at
+about 41 GB of memory in the ECO stage's detailed route (record R10).
 
 ## Repository
 
