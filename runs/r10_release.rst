@@ -42,7 +42,8 @@ every other record equal, same length). The LEF abstract and the three
 Liberty models that the run wrote equal the committed ones byte for byte.
 The router repeated r25's violation counts in both detailed routes
 (33,112, 6,380 ... 0 in routing; 32,931, 6,634, 5,268, 179, 1, 0 in the
-ECO), and the ECO swapped the same 399 cells to SLVT.
+ECO), and the ECO swapped the same 399 cells to SLVT. ``make picture`` on
+r27's final database wrote the committed floorplan picture byte for byte.
 
 3 Sign-off
 ==========

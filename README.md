@@ -7,16 +7,48 @@ engine, holds them in a 128-row staging array, and recompresses the reduced
 rows for egress. It is one flat level, `flumendosa`, in ASAP7 at 1.0 GHz,
 with 16 register-file macros.
 
-![Floorplan of run r23](runs/layout_floorplan.png)
+![Floorplan of run r27](runs/layout_floorplan.png)
 
-The finished layout of run r23 with routing hidden: segment buffer macros
+The finished layout of release run r27 with routing hidden (`make
+picture`; the same picture, byte for byte, as run r23's): segment buffer macros
 (S0 to S7) in two columns on the west edge, staging array macros (B0 to B7)
 on the east edge, the expander's units in the upper half and the
 recompressor in the lower half. Cells are coloured by unit; gates and
 buffers without a unit name take the unit of their neighbours, and clock
 buffers are left grey.
 
-## Status
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured figure, with the run that produced it: release run r27, the
+`make signoff` of commit a6328ab from a clean checkout, which repeated
+every database and figure of run r25 exactly (record R10). Figures that
+rest on the abstract register-file models are estimates.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r27 sign-off (bench `test=workload`) |
+| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r27 sign-off (bench `test=read_latency`) |
+| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +194.8 ps at SS in bank 6 (estimate) | r27, `scripts/read_path.tcl` |
+| Setup at SS, 5% OCV, extracted | 0 ps | +13.4 ps WNS, 0 TNS (estimate) | r27 sign-off |
+| Hold at SS and FF | 0 ps | +8.6 ps at SS, +0.3 ps at FF (estimate) | r27 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 291.6 ps of 320 ps at SS, worst load 14.4 of 23.0 fF | r27 sign-off |
+| SLVT share | at most 28% of cells | 0.88% (700 of 79,815) | r27, `scripts/vt_share.py` |
+| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r27 sign-off |
+| Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r27 sign-off |
+| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r27 sign-off `macros`, `scripts/check_floorplan.py` |
+| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,344 M7 shapes on them; 796 of 796 free in the abstract | r27, `scripts/m7_reserved.py` |
+| Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r27 sign-off |
+| Die area | at most 36,971 um2 | 36,970 um2 | r27 sign-off |
+| Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r27 sign-off |
+| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r27, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| Clock insertion, `clk` | measured | 278 to 431 ps at SS (153 ps spread) | r27, `scripts/clock_report.tcl` |
+| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 38.0 ps, 30.4 ps at SS (within 5% of the period) | r27 sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r27 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r27 sign-off |
+| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r27 sign-off |
+
+## Release 1.0
 
 Release 1.0 is commit a6328ab. Run r27, `make signoff` in a clean clone of
 that commit with an empty HOME and build folder, gives SIGNOFF PASS under
@@ -26,7 +58,7 @@ of r27, from the synthesized netlist to the final database, is byte for
 byte that of run r25, whose stages had run in one working clone over
 several commits, and the LEF abstract and Liberty models that it wrote
 equal the committed ones. The records are `runs/r10_release.rst`,
-`runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures below name
+`runs/r09_eco_route_r23.rst` and `runs/table.csv`; figures name
 their run, and r25's figures are r27's.
 
 Run r27's sign-off: setup +13.4 ps at SS, hold +0.3 ps at FF and +8.6 ps
@@ -112,36 +144,6 @@ Open:
   repeated from the macro clock matching.
 - The cell count is 68,756 at synthesis against the 50,000 first planned;
   the specification gives the measured size by unit (section 3.1).
-
-## Targets and results
-
-The table gives each target of the specification against the latest
-measured figure, with the run that produced it. Release run r27 repeated
-every database and figure of run r25 exactly (record R10). Figures that
-rest on the abstract register-file models are estimates.
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Throughput, sustained workload | at least 980 rows per kcycle | 984 | r25 sign-off (bench `test=workload`) |
-| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r25 sign-off (bench `test=read_latency`) |
-| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +194.8 ps at SS in bank 6 (estimate) | r25, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV, extracted | 0 ps | +13.4 ps WNS, 0 TNS (estimate) | r25 sign-off |
-| Hold at SS and FF | 0 ps | +8.6 ps at SS, +0.3 ps at FF (estimate) | r25 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 291.6 ps of 320 ps at SS, worst load 14.4 of 23.0 fF | r25 sign-off |
-| SLVT share | at most 28% of cells | 0.88% (700 of 79,815) | r25, `scripts/vt_share.py` |
-| Static IR drop per rail | at most 3% | 1.60% VDD, 2.42% VSS (estimate) | r25 sign-off |
-| Power, sustained workload | measured | 121.8 mW, 88.3 mW of it in the macros (estimate) | r25 sign-off |
-| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r25 sign-off `macros`, `scripts/check_floorplan.py` |
-| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,344 M7 shapes on them; 796 of 796 free in the abstract | r25, `scripts/m7_reserved.py` |
-| Utilization, frozen outline | 46% | 46.4%, core 148.50 x 237.60 um | r25 sign-off |
-| Die area | at most 36,971 um2 | 36,970 um2 | r25 sign-off |
-| Cells | 100,000 limit | 68,756 at synthesis, 79,815 placed | r25 sign-off |
-| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r25, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
-| Clock insertion, `clk` | measured | 278 to 431 ps at SS (153 ps spread) | r25, `scripts/clock_report.tcl` |
-| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 38.0 ps, 30.4 ps at SS (within 5% of the period) | r25 sign-off `clocks` |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r25 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r25 sign-off |
-| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r25 sign-off |
 
 ## Building and testing
 
