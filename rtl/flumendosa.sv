@@ -69,7 +69,7 @@ module flumendosa #(
   logic core_rst;
   logic core_rst_early;
   logic reg_rst;
-  logic reg_rst_early_unused;
+  logic reg_rst_early;
   logic core_sees_reg_rst;
   logic core_sees_reg_rst_early_unused;
   logic reg_sees_core_rst;
@@ -86,7 +86,7 @@ module flumendosa #(
   reset_sync u_reg_reset (
     .clk           (reg_clk),
     .reset_n_async (reg_rst_n),
-    .rst_early     (reg_rst_early_unused),
+    .rst_early     (reg_rst_early),
     .rst           (reg_rst)
   );
 
@@ -273,6 +273,8 @@ module flumendosa #(
 
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .reg_rst_early     (reg_rst_early),
     .reg_rst           (reg_rst),
     .reg_sees_core_rst (reg_sees_core_rst),
     .clk               (clk),

@@ -5,6 +5,8 @@
 
 module reg_port (
   input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_rst_early,
   input  logic        reg_rst,
   input  logic        reg_sees_core_rst,
   input  logic        clk,
@@ -75,6 +77,7 @@ module reg_port (
   logic          control_written;
   logic          control_toggle;
 
+  logic          acknowledge;
   logic          request;
   logic          core_ack;
   logic          core_ack_sync;
@@ -108,17 +111,18 @@ module reg_port (
 
   // Access sequencer
   //
-  // No request is taken during reset. A request still high when the reset
-  // ends is served as a new access, so a requester that raises reg_req in
-  // the first cycle after reg_rst_n rises is answered.
+  // The sequencer takes the early reset stage, one reg_clk cycle ahead of the
+  // register file, so no access is taken on the edge at which the file is
+  // reset. A request still high when the reset ends is served as a new
+  // access.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
-      state     <= IDLE;
-      request   <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+    if (reg_rst_early) begin
+      state       <= IDLE;
+      request     <= 1'b0;
+      acknowledge <= 1'b0;
+      reg_rdata   <= '0;
     end else begin
-      reg_ack <= 1'b0;
+      acknowledge <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -129,16 +133,16 @@ module reg_port (
 
         DECODE: begin
           if (!core_access) begin
-            reg_ack   <= 1'b1;
-            reg_rdata <= access_write ? '0 : local_read;
-            state     <= WAIT_LOW;
+            acknowledge <= 1'b1;
+            reg_rdata   <= access_write ? '0 : local_read;
+            state       <= WAIT_LOW;
           end else if (reg_sees_core_rst) begin
-            reg_ack   <= 1'b1;
-            reg_rdata <= '0;
-            state     <= WAIT_LOW;
+            acknowledge <= 1'b1;
+            reg_rdata   <= '0;
+            state       <= WAIT_LOW;
           end else begin
-            request <= 1'b1;
-            state   <= CORE_REQUEST;
+            request     <= 1'b1;
+            state       <= CORE_REQUEST;
           end
         end
 
@@ -147,14 +151,14 @@ module reg_port (
         // abandoned request is never applied late.
         CORE_REQUEST: begin
           if (reg_sees_core_rst) begin
-            request   <= 1'b0;
-            reg_ack   <= 1'b1;
-            reg_rdata <= '0;
-            state     <= WAIT_LOW;
+            request     <= 1'b0;
+            acknowledge <= 1'b1;
+            reg_rdata   <= '0;
+            state       <= WAIT_LOW;
           end else if (core_ack_sync) begin
-            request   <= 1'b0;
-            reg_rdata <= core_rdata;
-            state     <= CORE_RELEASE;
+            request     <= 1'b0;
+            reg_rdata   <= core_rdata;
+            state       <= CORE_RELEASE;
           end
         end
 
@@ -162,8 +166,8 @@ module reg_port (
         // this wait always ends.
         CORE_RELEASE: begin
           if (!core_ack_sync) begin
-            reg_ack <= 1'b1;
-            state   <= WAIT_LOW;
+            acknowledge <= 1'b1;
+            state       <= WAIT_LOW;
           end
         end
 
@@ -179,6 +183,12 @@ module reg_port (
       endcase
     end
   end
+
+  // The synchronizer reaches the sequencer only at the third reg_clk edge
+  // after reg_rst_n falls, so the raw reset masks the acknowledge from the
+  // fall on. An access that the sequencer finishes in those cycles is
+  // abandoned, and the reset clears what it wrote.
+  assign reg_ack = acknowledge & reg_rst_n;
 
   // Register file
   always_ff @(posedge reg_clk) begin

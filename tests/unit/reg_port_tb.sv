@@ -48,6 +48,7 @@ module reg_port_tb;
 
   logic rst;
   logic reg_rst;
+  logic reg_rst_early;
   logic reg_sees_core_rst;
   logic core_sees_reg_rst;
   logic unused_early [4];
@@ -62,7 +63,7 @@ module reg_port_tb;
   reset_sync u_reg_reset (
     .clk           (reg_clk),
     .reset_n_async (reg_rst_n),
-    .rst_early     (unused_early[1]),
+    .rst_early     (reg_rst_early),
     .rst           (reg_rst)
   );
 
@@ -98,6 +99,8 @@ module reg_port_tb;
 
   reg_port dut (
     .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .reg_rst_early     (reg_rst_early),
     .reg_rst           (reg_rst),
     .reg_sees_core_rst (reg_sees_core_rst),
     .clk               (clk),
@@ -311,6 +314,17 @@ module reg_port_tb;
   end
 
   // ==========================================================================
+  // Acknowledge masked from the fall of reg_rst_n
+  // ==========================================================================
+
+  always @(reg_ack or reg_rst_n) begin
+    #1;
+    if (reg_rst_n === 1'b0 && reg_ack !== 1'b0) begin
+      fail("reg_ack high while reg_rst_n is low");
+    end
+  end
+
+  // ==========================================================================
   // Register side: local write monitor and register model reset
   // ==========================================================================
 
@@ -499,7 +513,7 @@ module reg_port_tb;
         end
         if (hold_through_reset) begin
           held_requests++;
-          while (reg_rst === 1'b1) begin
+          while (reg_rst_early === 1'b1) begin
             reg_cycle();
           end
           core_applied       = 0;
