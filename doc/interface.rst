@@ -221,14 +221,19 @@ Address  Name                 Access  Domain  Reset value      Cleared by   Cont
 acts as 64. The 7 bits read back as written. Bits 31:7 of ``CONTROL`` and every
 unused bit of ``STATUS`` read 0. Writes to read-only registers are ignored,
 and ``COUNTER_CLEAR`` reads 0. Every other address reads 0, ignores writes and
-is still acknowledged.
+is acknowledged like a register of the ``reg`` domain.
 
-Rows held are rows published and not yet released (0 to 128). ``STATUS[9]``
-shows an egress packet open at the port. It is set at the edge at which the
-first beat of a packet is taken and cleared at the edge at which the beat with
-``egr_last`` is taken. The counters wrap at 2^32. Their event inputs are
-registered, so each count lands one ``clk`` cycle after its event, and an
-event that meets a ``COUNTER_CLEAR`` in the core is counted after the clear.
+Rows held are rows published and not yet released (0 to 128).
+``STATUS[7:0]`` counts a publish one ``clk`` cycle and a release two ``clk``
+cycles after it. ``STATUS[8]`` shows a chunk open at the ingress port. It is
+set at the edge at which the first beat of a packet with ``ing_chunk_start``
+is taken and cleared at the edge at which the last beat of the chunk's final
+packet is taken. ``STATUS[9]`` shows an egress packet open at the port. It is
+set at the edge at which the first beat of a packet is taken and cleared at
+the edge at which the beat with ``egr_last`` is taken. The counters wrap at
+2^32. Their event inputs are registered, so each count lands one ``clk`` cycle
+after its event, and an event that meets a ``COUNTER_CLEAR`` in the core is
+counted after the clear. A discarded packet counts at its first beat.
 
 4.2 Register protocol
 ---------------------
@@ -250,8 +255,9 @@ cycles of that edge. Its read data is the value that the register held in one
 counters is not a snapshot of one cycle.
 
 While the register side sees the core in reset, an access to a ``core``
-register completes without waiting for the core, with read data 0 and the
-write dropped. The register side sees the core reset begin and end 2 to 4
+register completes without waiting for the core, in the second cycle like a
+register of the ``reg`` domain, with read data 0 and the write dropped. This
+view follows ``rst_n`` alone, and a register reset leaves it alone. The register side sees the core reset begin and end 2 to 4
 ``reg_clk`` cycles after the edges of ``rst_n``.
 
 A write to ``CONTROL`` reaches the core within 4 ``reg_clk`` cycles after
@@ -268,7 +274,9 @@ keeps its limit.
 
 Each reset must be held low for at least 4 ``reg_clk`` cycles (40 ns), alone
 or together with the other, and both clocks must run while either reset is
-low. A reset may start in any state of the block.
+low. With both resets high ``reg_clk`` may stop, and an access in progress
+completes within 16 cycles of the running clock. A reset may start in any
+state of the block.
 
 ``stg_abort`` and ``egr_abort`` rise 2 to 3 ``clk`` cycles after ``rst_n``
 falls. In the same cycle ``ing_ready``, ``res_ready`` and ``egr_valid`` are
@@ -283,8 +291,8 @@ edge resets the logic behind them, and no transfer completes while that logic
 is in reset.
 
 After ``reg_rst_n`` rises the register port leaves reset within 4 ``reg_clk``
-cycles. ``reg_ack`` stays low while the port is in reset, and is otherwise high
-for exactly one cycle per access. A request that is still high when the port
+cycles. ``reg_ack`` is low from the fall of ``reg_rst_n`` until the port
+leaves reset, and is otherwise high for exactly one cycle per access. A request that is still high when the port
 leaves reset is served as a new access, so a request raised in the first cycle
 after ``reg_rst_n`` rises is answered. A requester should drop ``reg_req`` when
 ``reg_rst_n`` is asserted, because a request held through the reset is served
@@ -346,9 +354,15 @@ leaves the core's copy of the egress limit alone.
 A register reset returns ``SCRATCH`` and ``CONTROL`` to their reset values.
 The datapath runs on and the core counters keep their values. The core's copy
 of the egress limit is held at 64 while the core sees the register reset, and
-stays 64 until ``CONTROL`` is written again. An access outstanding when
-``reg_rst_n`` falls is abandoned without ``reg_ack``. A ``COUNTER_CLEAR``
-write in it may or may not take effect, and is never applied twice. A request
+stays 64 until ``CONTROL`` is written again. The core sees the register reset
+2 to 3 ``clk`` cycles after each edge of ``reg_rst_n``, and its copy of the
+limit is 64 from the next cycle. An access outstanding when ``reg_rst_n``
+falls is abandoned without ``reg_ack``. ``reg_ack`` falls with ``reg_rst_n``
+itself, so an access whose ``reg_ack`` is high when ``reg_rst_n`` falls is
+abandoned too, and the requester must not count it as complete. A
+``COUNTER_CLEAR`` write in an abandoned access may or may not take effect, and
+is never applied twice. A write to ``SCRATCH`` or ``CONTROL`` in it is undone
+by the reset. A request
 held high across the end of the reset is served again (section 5.1).
 
 5.5 Both resets together
@@ -428,8 +442,9 @@ the testbench must accept either outcome.
        The order is free. It is never applied twice and never returns the data
        of another access.
    * - Access across ``reg_rst_n``
-     - Abandoned without ``reg_ack``. A write to a core register in it may or
-       may not take effect, and is never applied twice. A request still high
+     - Abandoned without ``reg_ack``, also where ``reg_ack`` is high when
+       ``reg_rst_n`` falls. A write to a core register in it may or may not
+       take effect, and is never applied twice. A request still high
        when the port leaves reset is served again as a new access.
    * - Request raised in the first ``reg_clk`` cycle after ``reg_rst_n``
        rises

@@ -205,8 +205,11 @@ so that no copy drives more than 16 bits.
 With ingress valid, the expander writes one row per cycle. It writes fewer
 only for a bitmap group longer than 32 halfwords, for the second pass of a row
 with more than ``LANES`` nonzeros, and while the staging array is full. A zero
-run gives one zero row per cycle. The bound that verification applies to every
-row is given in section 11.2.
+run gives one zero row per cycle. A token that gives no row (a zero run with
+n = 0, a surplus token, a partial token at a packet end) takes one cycle, two
+for a surplus bitmap group longer than 32 halfwords, and so does the close of
+a chunk of 128 rows by an early chunk start. The bound that verification
+applies to every row is given in section 11.2.
 
 3.4 Staging ring
 ----------------
@@ -317,9 +320,14 @@ one further stage. The early stage clears the ready outputs and ``egr_valid``
 and sets the abort outputs, and the late stage resets the logic one cycle
 later, so that no transfer completes on the edge at which the reset acts. Each
 reset is also synchronized into the other domain, where it clears that
-domain's half of every crossing. All resets act synchronously, and both clocks must run while
-either reset is low. Data registers of the wide payload have no reset. Valid
-bits, counters and state machines have a synchronous reset.
+domain's half of every crossing. In the register domain the early stage resets
+the register port's access sequencer and the late stage its register file.
+The sampling stages let two ``reg_clk`` edges pass before either stage acts,
+so ``reg_ack`` is also masked by the raw ``reg_rst_n``, and no acknowledge is
+seen from the fall of the reset on. Apart from that mask all resets act
+synchronously, and both clocks must run while either reset is low. Data
+registers of the wide payload have no reset. Valid bits, counters and state
+machines have a synchronous reset.
 
 The minimum length of each reset is given in the table below. It is the same
 for both resets, alone or together.
@@ -760,11 +768,12 @@ N counts rows written to the staging array per 1,000 ``clk`` cycles, from the
 first ingress beat to the last row written. The workload is defined exactly as
 follows:
 
-* it holds at least 20 chunks,
+* it holds 40 chunks, each sent as packets of up to 64 beats of whole tokens,
 * rows are drawn in order, and each draw starts a zero run of 1 to 8 rows
   (uniform) with probability 1/8, gives a fully dense row with probability
   1/64, and otherwise gives a row whose elements are each nonzero with
-  probability 0.5, independently,
+  probability 0.5, independently, and a zero run drawn past row 127 is cut
+  there,
 * nonzero elements are random halfwords with bits 14:0 not all zero, and zero
   elements are +0.0,
 * ingress is always valid, and egress is always ready,
@@ -790,18 +799,23 @@ row r written to the ring,
 where write(r) is the cycle in which ``stg_written`` first counts row r, and
 arrive(r) is the cycle in which the ingress beat that holds the last halfword
 of the row's token was accepted. For fill rows arrive(r) is the cycle of the
-beat that ends the chunk, and rows of one zero run share it. gap(r) is 2 if
-the row's token is longer than 32 halfwords or the row has more than
-``LANES`` nonzeros, and 1 otherwise. The bound holds while the ring has a free
-row.
+beat that ends the chunk, and rows of one zero run share it. For row 127,
+arrive(r) is the later of its token's beat and the beat that ends the chunk.
+gap(r) is 2 if the row's token is longer than 32 halfwords or the row has more
+than ``LANES`` nonzeros, and 1 otherwise, plus the cycles of section 3.3 spent
+between row r-1 and row r on tokens that give no row, and for row 127 on the
+close by an early chunk start. A row that waits for a full ring is bounded by
+the larger of this bound and the release that frees its slot + 24.
 
 The figure 24 is ROW_LATENCY, the row write latency that the testbench uses.
 About half of it is taken in well-formed traffic. A token transferred to the
 format decoder at edge E gives ``row_valid`` at the staging banks after edge
 E+3, and the staging banks publish a row two cycles after it reaches them. The
 rest is the aligner's input register, segment buffer, read register, beat ring
-and output register. The largest latency measured by the testbench, from the
-accepted beat to the published row, is given in the table below. The workload
+and output register. The largest latency that the testbench measured, from the
+accepted beat to the published row, over the rows written later than
+write(r-1) + gap(r), is given in the table below. Other rows wait behind the
+row before them, in the workload for up to about 290 cycles. The workload
 figure is reported as ``bench_row_latency_cycles``.
 
 ====================================  ==========
