@@ -108,11 +108,15 @@ $(BUILD)/cts.stamp: $(BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(SET
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(call run,$(OPENROAD_RUN) flow/cts.tcl,5_cts)
 
+# Detailed routing is most of the run and its result depends on the thread
+# count, so it runs at a fixed count, as the ECO stage does
+ROUTE_THREADS := 14
+
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) FORCE
-	$(call stamp,)
+	$(call stamp,THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
-	$(call run,$(OPENROAD_RUN) flow/route.tcl,6_route)
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl,6_route)
 
 # Extraction of the routed database, one file a corner
 ROUTE_SPEF = $(foreach corner,SS FF TT,$(BUILD)/spef/$(corner).spef)
