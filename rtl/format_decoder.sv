@@ -36,6 +36,7 @@ module format_decoder #(
 
   localparam logic [1:0] KIND_BITMAP = 2'd1;
   localparam logic [1:0] KIND_RUN    = 2'd2;
+  localparam logic [1:0] KIND_CLOSE  = 2'd3;
   localparam logic [7:0] CHUNK_ROWS  = 8'd128;
   localparam int         SPILL       = 32 - LANES;
 
@@ -216,12 +217,13 @@ module format_decoder #(
   logic [7:0] next_count;
   logic       next_fault;
 
-  // An early chunk start first fills and closes the open chunk, then the
-  // same token opens the new one on a later cycle. The compares on the row
-  // count, run length and credits are kept as flags, and the two-pass
-  // decision stays out of this logic, so that tok_ready comes from a few
-  // gates after the registers.
-  assign closing_old = held_start & chunk_open;
+  // An early chunk start reaches the decoder as a close token ahead of the
+  // first token of the new chunk. The close token fills and closes the open
+  // chunk, and a stray one with no chunk open is dropped as an orphan. The
+  // compares on the row count, run length and credits are kept as flags, and
+  // the two-pass decision stays out of this logic, so that tok_ready comes
+  // from a few gates after the registers.
+  assign closing_old = held_kind == KIND_CLOSE;
   assign fresh       = held_start & !chunk_open;
   assign orphan      = !held_start & !chunk_open;
   assign base_count  = fresh ? 8'd0 : row_count;
@@ -271,6 +273,7 @@ module format_decoder #(
         close_now   = 1'b1;
         close_fault = !base_full | chunk_fault;
         next_open   = 1'b0;
+        token_done  = 1'b1;
       end
     end else begin
       next_open  = 1'b1;

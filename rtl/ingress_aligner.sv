@@ -66,6 +66,7 @@ module ingress_aligner (
   localparam logic [1:0] KIND_EVENT  = 2'd0;
   localparam logic [1:0] KIND_BITMAP = 2'd1;
   localparam logic [1:0] KIND_RUN    = 2'd2;
+  localparam logic [1:0] KIND_CLOSE  = 2'd3;
 
   // Ready stays high while the segment buffer and the input register hold
   // at most this many beats. That leaves room for the beat accepted as the
@@ -410,13 +411,48 @@ module ingress_aligner (
   // and the window needs that beat before such a token can fit.
   assign token_end = head_table[offset];
 
+  // Early chunk starts
+  // The chunk state is followed again as beats enter the buffer, so that a
+  // first beat that finds a chunk open is marked without widening the side
+  // memory. Only kept packets reach the buffer, so this state matches the
+  // framing state at the time each beat was accepted.
+  logic       ring_chunk_open;
+  logic [3:0] close_pending;
+  logic       close_due;
+  logic       close_send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_chunk_open <= 1'b0;
+      close_pending   <= 4'd0;
+    end else begin
+      if (fill) begin
+        if (read_side.chunk_last) begin
+          ring_chunk_open <= 1'b0;
+        end else if (read_side.chunk_start) begin
+          ring_chunk_open <= 1'b1;
+        end
+        close_pending[fill_slot] <= read_side.chunk_start & ring_chunk_open;
+      end
+      if (close_send) begin
+        close_pending[base] <= 1'b0;
+      end
+    end
+  end
+
+  // A head beat that starts a chunk early first sends a close token. The
+  // close comes from registers alone and blanks the window, so no token
+  // fires from the beat until the close has left.
+  assign close_due  = close_pending[base];
+  assign close_send = close_due & !skid_valid;
+
   // Halfwords known in the window, and the packet end if it is there
   always_comb begin
     end_known      = 1'b0;
     end_beats      = 2'd1;
     end_chunk_last = head_chunk_last;
     available      = 7'd0;
-    if (held == 3'd0) begin
+    if ((held == 3'd0) | close_due) begin
       available = 7'd0;
     end else if (head_last) begin
       end_known = 1'b1;
@@ -544,10 +580,10 @@ module ingress_aligner (
     end
   end
 
-  assign token.kind        = truncated ? KIND_EVENT : (run ? KIND_RUN : KIND_BITMAP);
+  assign token.kind        = close_due ? KIND_CLOSE : (truncated ? KIND_EVENT : (run ? KIND_RUN : KIND_BITMAP));
   assign token.mask        = run ? {16'd0, window[2]} : {window[1], window[0]};
   assign token.values      = token_values;
-  assign token.chunk_start = head_chunk_start & (offset == 5'd0);
+  assign token.chunk_start = head_chunk_start & (offset == 5'd0) & !close_due;
   assign token.chunk_end   = at_end & end_chunk_last;
   assign token.truncated   = truncated;
 
@@ -555,6 +591,7 @@ module ingress_aligner (
   // Output register and skid
   // ==========================================================================
 
+  logic   send;
   logic   output_free;
   logic   window_held;
   logic   output_load;
@@ -568,6 +605,7 @@ module ingress_aligner (
   // early in the clock tree and the fit compare is too deep for their
   // enable. A register loaded without fire keeps its valid bit low, and
   // neither one is read while its valid bit is low.
+  assign send        = fire | close_send;
   assign output_free = !tok_valid | tok_ready;
   assign window_held = held != 3'd0;
   assign output_load = output_free & (skid_valid | window_held);
@@ -579,9 +617,9 @@ module ingress_aligner (
       skid_valid <= 1'b0;
     end else begin
       if (output_free) begin
-        tok_valid  <= skid_valid | fire;
+        tok_valid  <= skid_valid | send;
         skid_valid <= 1'b0;
-      end else if (fire) begin
+      end else if (send) begin
         skid_valid <= 1'b1;
       end
     end

@@ -12,6 +12,7 @@ module format_decoder_tb;
   localparam logic [1:0] KIND_EVENT  = 2'd0;
   localparam logic [1:0] KIND_BITMAP = 2'd1;
   localparam logic [1:0] KIND_RUN    = 2'd2;
+  localparam logic [1:0] KIND_CLOSE  = 2'd3;
   localparam int         CHUNK_ROWS  = 128;
   localparam int         TIMEOUT     = 20000;
 
@@ -26,6 +27,7 @@ module format_decoder_tb;
     bit         start;
     bit         finish;
     bit         truncated;
+    int         hold;
   endclass
 
   class Item;
@@ -143,6 +145,7 @@ module format_decoder_tb;
   bit   offered;
   bit   ready_seen;
   bit   credit_driven;
+  bit   holding;
 
   // Decoder pass under assembly
   bit         partial_open;
@@ -161,6 +164,7 @@ module format_decoder_tb;
   int   last_issue;
   int   issue_beats;
   int   ready_drops;
+  int   close_cycle;
 
   // ==========================================================================
   // Reference model
@@ -208,22 +212,26 @@ module format_decoder_tb;
   endfunction
 
   // A close rides on the last row that its own step emitted, if any. A
-  // chunk start that finds the open chunk short flags it, while one that
-  // finds exactly 128 rows leaves the flag as it was.
+  // close token that finds the open chunk short flags it, while one that
+  // finds exactly 128 rows leaves the flag as it was. With no chunk open it
+  // does nothing.
   function automatic void model_token(Token t);
     int emitted;
     int length;
 
-    if (t.start && model_open) begin
-      emitted = 0;
-      if (model_count < CHUNK_ROWS) begin
-        model_fault = 1'b1;
+    if (t.kind == KIND_CLOSE) begin
+      if (model_open) begin
+        emitted = 0;
+        if (model_count < CHUNK_ROWS) begin
+          model_fault = 1'b1;
+        end
+        while (model_count < CHUNK_ROWS) begin
+          model_row('0);
+          emitted++;
+        end
+        model_close(emitted > 0);
       end
-      while (model_count < CHUNK_ROWS) begin
-        model_row('0);
-        emitted++;
-      end
-      model_close(emitted > 0);
+      return;
     end
 
     if (t.start) begin
@@ -314,6 +322,15 @@ module format_decoder_tb;
     t        = new();
     t.kind   = KIND_RUN;
     t.mask   = {16'($urandom_range(65535)), 16'(length)};
+    t.values = random_values();
+    return t;
+  endfunction
+
+  function automatic Token make_close();
+    Token t;
+    t        = new();
+    t.kind   = KIND_CLOSE;
+    t.mask   = $urandom();
     t.values = random_values();
     return t;
   endfunction
@@ -509,6 +526,7 @@ module format_decoder_tb;
           fail($sformatf("close rides on a row %0b, want %0b", dec_valid, item.attach));
         end
         closes_checked++;
+        close_cycle = cycle;
       end
     end
   endfunction
@@ -585,8 +603,20 @@ module format_decoder_tb;
       end
     end
 
+    // The aligner sends a close token ahead of a chunk start that finds a
+    // chunk open. A scenario may hold a token back for some cycles.
+    holding = 1'b0;
+    if (!rst && !(offered && !ready_seen) && tokens.size() > 0) begin
+      if (tokens[0].start && model_open) begin
+        tokens.push_front(make_close());
+      end else if (tokens[0].hold > 0) begin
+        tokens[0].hold--;
+        holding = 1'b1;
+      end
+    end
+
     // Token for the next edge, held until it transfers
-    if (tokens.size() > 0 && !rst && (offered && !ready_seen || $urandom_range(99) < valid_percent)) begin
+    if (tokens.size() > 0 && !rst && !holding && (offered && !ready_seen || $urandom_range(99) < valid_percent)) begin
       offered         = 1'b1;
       tok_valid       = 1'b1;
       tok_kind        = tokens[0].kind;
@@ -675,6 +705,55 @@ module format_decoder_tb;
     if (bitmaps_only && passes == count && ready_drops != 0) begin
       fail($sformatf("%s: tok_ready low in %0d cycles", name, ready_drops));
     end
+  endtask
+
+  // Early chunk start whose first token is held back, as when ingress
+  // pauses inside it. The open chunk of the given rows must be filled and
+  // closed behind its own rows, one pass per cycle, without that token.
+  task automatic late_start(string name, int rows);
+    int   passes;
+    int   waited;
+    int   closes_before;
+    Token first;
+    traffic(100, 100, 1);
+    add_chunk(rows, 10, 10, 1'b0);
+    passes = CHUNK_ROWS - rows;
+    foreach (tokens[i]) begin
+      if (tokens[i].kind == KIND_BITMAP) begin
+        passes += ($countones(tokens[i].mask) > LANES) ? 2 : 1;
+      end else if (tokens[i].kind == KIND_RUN) begin
+        passes += int'(tokens[i].mask[15:0]);
+      end
+    end
+    first       = make_bitmap('1);
+    first.start = 1'b1;
+    first.hold  = 300;
+    tokens.push_back(first);
+    add_rows(20, 10, 10, 1'b0, 1'b1);
+
+    measuring      = 1'b1;
+    first_transfer = -1;
+    first_issue    = -1;
+    issue_beats    = 0;
+    closes_before  = closes_checked;
+    waited         = 0;
+    while (closes_checked == closes_before && waited < 1000) begin
+      step();
+      waited++;
+    end
+    measuring = 1'b0;
+
+    if (first.hold == 0) begin
+      fail($sformatf("%s: close waited for the first token of the next chunk", name));
+    end
+    if (issue_beats != passes || last_issue - first_issue + 1 != passes) begin
+      fail($sformatf("%s: %0d passes over %0d cycles before the close, want %0d", name, issue_beats,
+                     last_issue - first_issue + 1, passes));
+    end
+    if (close_cycle != last_issue + ((rows == CHUNK_ROWS) ? 1 : 0)) begin
+      fail($sformatf("%s: close %0d cycles after the last pass", name, close_cycle - last_issue));
+    end
+    drain(name);
   endtask
 
   task automatic apply_reset(int length);
@@ -834,6 +913,9 @@ module format_decoder_tb;
     tokens.push_back(t);
     drain("early chunk start");
 
+    late_start("late first token, short", 100);
+    late_start("late first token, 128 rows", CHUNK_ROWS);
+
     // Truncated packets
     add_chunk(20, 10, 10, 1'b0);
     tokens.push_back(make_event(1'b1));
@@ -848,9 +930,10 @@ module format_decoder_tb;
     add_chunk(CHUNK_ROWS, 10, 10, 1'b1);
     drain("truncated packets");
 
-    // Tokens outside a chunk are dropped
+    // Tokens outside a chunk are dropped, a close token among them
     t = make_bitmap(32'h0000_00ff);
     tokens.push_back(t);
+    tokens.push_back(make_close());
     tokens.push_back(make_run(9));
     t = make_event(1'b1);
     t.finish = 1'b1;

@@ -31,6 +31,7 @@ module ingress_aligner_tb;
     logic         chunk_end;
     logic         truncated;
     int           last_beat;
+    int           bound;
   } expect_t;
 
   localparam int PROFILE_ORDINARY = 0;
@@ -40,6 +41,10 @@ module ingress_aligner_tb;
 
   localparam int TIMEOUT     = 200000;
   localparam int CYCLE_LIMIT = 2000000;
+
+  // A close token leaves this many cycles after its beat at most, with the
+  // token side ready and the loop idle
+  localparam int CLOSE_LATENCY = 12;
 
   // ==========================================================================
   // Clock, reset and device
@@ -281,13 +286,15 @@ module ingress_aligner_tb;
   // Queues the beats of the packet built so far and its expected tokens.
   // Beat delay_beat is held back for delay cycles.
   task automatic queue_packet(input bit chunk_start, input bit chunk_last, input int delay_beat,
-                              input int delay);
+                              input int delay, input int close_bound = 0);
     bit         kept;
+    bit         early;
     int         beats;
     logic [4:0] empty;
 
     // Chunk state as the aligner sees it
-    kept = chunk_start | model_chunk_open;
+    kept  = chunk_start | model_chunk_open;
+    early = chunk_start & model_chunk_open;
     if (chunk_start) begin
       model_chunk_open = 1'b1;
     end
@@ -297,6 +304,16 @@ module ingress_aligner_tb;
 
     beats = (packet_words.size() + 31) / 32;
     empty = 5'(beats * 32 - packet_words.size());
+
+    // An early chunk start sends a close token ahead of the packet's tokens
+    if (early) begin
+      expect_t close;
+      close           = '{default: 0};
+      close.kind      = 2'd3;
+      close.last_beat = next_sequence;
+      close.bound     = close_bound;
+      expect_queue.push_back(close);
+    end
 
     if (kept) begin
       packet_tokens[0].chunk_start = chunk_start;
@@ -365,7 +382,8 @@ module ingress_aligner_tb;
   // Packet from a list of token lengths, with an optional truncated tail of
   // part halfwords of a token of tail_length
   task automatic add_scripted(input int lengths[$], input int tail_length, input int part,
-                              input int delay_beat, input int delay);
+                              input int delay_beat, input int delay, input bit chunk_last = 1'b1,
+                              input int close_bound = 0);
     foreach (lengths[i]) begin
       make_sized_token(lengths[i]);
       append_token();
@@ -374,7 +392,7 @@ module ingress_aligner_tb;
       make_sized_token(tail_length);
       append_part(part);
     end
-    queue_packet(1'b1, 1'b1, delay_beat, delay);
+    queue_packet(1'b1, chunk_last, delay_beat, delay, close_bound);
   endtask
 
   // One chunk of several packets. Some chunks lose their chunk_last mark,
@@ -422,7 +440,7 @@ module ingress_aligner_tb;
       if (tok_mask[15:0] !== expected.mask[15:0]) begin
         bad = 1'b1;
       end
-    end else begin
+    end else if (expected.kind == 2'd1) begin
       if (tok_mask !== expected.mask) begin
         bad = 1'b1;
       end
@@ -498,6 +516,12 @@ module ingress_aligner_tb;
         presented = 1'b1;
         if (tok_ready) begin
           check_token(expect_queue[0]);
+          if (expect_queue[0].bound > 0 &&
+              cycle - accept_cycle[expect_queue[0].last_beat] > expect_queue[0].bound) begin
+            errors++;
+            $display("ERROR cycle %0d: close token %0d cycles after its beat, bound %0d", cycle,
+                     cycle - accept_cycle[expect_queue[0].last_beat], expect_queue[0].bound);
+          end
           if (window_on) begin
             window_transfers++;
             window_halfwords += expect_queue[0].length;
@@ -752,6 +776,23 @@ module ingress_aligner_tb;
       endcase
       add_scripted('{5, 34, 3}, 0, 0, -1, 0);
       drain("edge");
+    end
+
+    // Early chunk starts whose first token ends in the second beat, which
+    // comes 300 cycles late. The close token must leave without that beat,
+    // after an open packet of several beats or of one token, and ahead of a
+    // packet that ends its chunk or not.
+    for (int e = 0; e < 3; e++) begin
+      apply_reset(4);
+      set_traffic(0, 0, 0);
+      case (e)
+        0:       add_scripted('{34, 20, 3, 3}, 0, 0, -1, 0, 1'b0);
+        1:       add_scripted('{32, 34, 34, 12, 34}, 0, 0, -1, 0, 1'b0);
+        default: add_scripted('{3}, 0, 0, -1, 0, 1'b0);
+      endcase
+      add_scripted('{34, 5, 3}, 0, 0, 1, 300, e == 2, CLOSE_LATENCY);
+      add_scripted('{34}, 0, 0, 1, 300, 1'b1, CLOSE_LATENCY);
+      drain("early start");
     end
 
     // Random traffic with gaps, stalls, truncation and stray packets
