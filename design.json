@@ -58,7 +58,8 @@
       "+test=reset_edges",
       "+test=min_reset",
       "+test=read_latency",
-      "+test=stress"
+      "+test=stress",
+      "+test=early_close"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ module flumendosa_tb;
   localparam int  CHUNK_ROWS           = 128;
   localparam int  PACKET_BEATS         = 64;
   localparam int  GOAL_ROWS_PER_KCYCLE = 980;
-  localparam int  WORKLOAD_CHUNKS      = 24;
+  localparam int  WORKLOAD_CHUNKS      = 40;
   localparam int  ABORT_RISE_MIN       = 2;
   localparam int  ABORT_RISE_MAX       = 4;
   localparam int  ABORT_FALL_MAX       = 24;
@@ -285,7 +285,7 @@ module flumendosa_tb;
     for (int r = 0; r < rows; r++) put_random_row(percent);
   endfunction
 
-  // Sustained workload mix
+  // Sustained workload mix, with a zero run drawn past the last row cut there
   function automatic void put_workload_rows(int rows);
     int left;
     int pick;
@@ -429,7 +429,9 @@ module flumendosa_tb;
     logic [511:0] row;
     if (start) begin
       if (model_open) begin
-        model_rowless++;
+        // A full chunk's close follows its row 127 down the pipeline, so row
+        // 127 keeps an allowance. Fill rows of a short chunk take none.
+        if (model_rows >= CHUNK_ROWS) model_rowless++;
         model_close(first_id);
       end
       model_open  = 1'b1;
@@ -1734,6 +1736,7 @@ module flumendosa_tb;
 
   task automatic run_workload();
     int     figure;
+    int     packets;
     longint span;
     phase_name = "workload";
     echo_results = 1'b1;
@@ -1741,11 +1744,14 @@ module flumendosa_tb;
     measure_active = 1'b1;
     measure_first  = -1;
     measure_rows   = 0;
+    packets        = ing_packets_sent;
     for (int c = 0; c < WORKLOAD_CHUNKS; c++) send_workload_chunk();
+    packets = ing_packets_sent - packets;
     wait_quiet(60000, "workload");
     measure_active = 1'b0;
     span   = measure_last - measure_first + 1;
     figure = (measure_rows * 1000) / span;
+    $display("workload: %0d chunks in %0d ingress packets of at most %0d beats", WORKLOAD_CHUNKS, packets, PACKET_BEATS);
     $display("workload: %0d rows written in %0d cycles from the first ingress beat", measure_rows, span);
     $display("FIGURE rows_per_kcycle %0d", figure);
     if (measure_rows != WORKLOAD_CHUNKS * CHUNK_ROWS)
@@ -2074,6 +2080,49 @@ module flumendosa_tb;
       check_counters("malformed");
       clear_counters("malformed");
     end
+  endtask
+
+  // ==========================================================================
+  // Test: early_close
+  // ==========================================================================
+
+  // A chunk left open is closed by the next chunk start, whose first token is
+  // a full bitmap group that ends in the second beat. The packet buffer then
+  // pauses, so the close must not wait for the rest of the new packet.
+  task automatic run_early_close();
+    localparam int PAUSE_CYCLES = 300;
+    int rows;
+    int base;
+    int beats;
+    int resume_beat;
+    for (int variant = 0; variant < 2; variant++) begin
+      rows = (variant == 0) ? 100 : CHUNK_ROWS;
+      phase_name = $sformatf("early_close %0d rows", rows);
+      echo_results = 1'b1;
+      set_traffic(0, 0, 100, ENGINE_EAGER);
+      base = published;
+
+      // Open chunk without a chunk end
+      gen_reset();
+      put_workload_rows(rows);
+      send_chunk(1, PACKET_BEATS, 1'b0);
+
+      // Next chunk, paused after its first beat
+      gen_reset();
+      put_bitmap('1);
+      put_random_rows(CHUNK_ROWS - 1, 10);
+      beats = (gen_hw.size() + 31) / 32;
+      send_packet(0, gen_hw.size(), 1'b1, 1'b1, 0, 1, PAUSE_CYCLES);
+      tick(2);
+      resume_beat = next_beat_id - beats + 1;
+
+      while (!beat_accept.exists(resume_beat)) tick();
+      if (published < base + CHUNK_ROWS)
+        fail($sformatf("%0d of the %0d rows of the closed chunk published when the next packet resumed, %0d cycles after its chunk start",
+                       published - base, CHUNK_ROWS, beat_accept[resume_beat] - beat_accept[resume_beat - 1]));
+      wait_quiet(20000, "early close");
+    end
+    check_counters("early_close");
   endtask
 
   // ==========================================================================
@@ -2526,6 +2575,7 @@ module flumendosa_tb;
       "core_reset":   run_core_reset();
       "reg_crossing": run_reg_crossing();
       "malformed":    run_malformed();
+      "early_close":  run_early_close();
       "spanning":     run_spanning();
       "reset_edges":  run_reset_edges();
       "min_reset":    run_min_reset();
