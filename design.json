@@ -59,7 +59,8 @@
       "+test=min_reset",
       "+test=read_latency",
       "+test=stress",
-      "+test=early_close"
+      "+test=early_close",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,8 @@ module flumendosa_tb;
   localparam int  REG_ACK_MIN          = 1;
   localparam int  REG_ACK_MAX          = 3;
   localparam int  REG_TIMEOUT          = 80;
+  localparam int  REG_RESET_EXIT       = 4;
+  localparam int  CORE_ACK_MAX         = 16;
   localparam int  ERROR_LIMIT          = 30;
   localparam int  ERROR_STOP           = 400;
   localparam int  SCAN_CHAINS          = 24;
@@ -1324,6 +1326,23 @@ module flumendosa_tb;
     reg_ack_previous = reg_ack;
   end
 
+  // reg_ack must be low from the fall of reg_rst_n until the port leaves
+  // reset. An acknowledge in the cycle after the first edge past the rise
+  // is checked too, since no access can have been taken by then.
+  int reg_edges_out  = 1000;
+  int reg_reset_checks;
+
+  always @(reg_clk) begin
+    if (checks_on && (reg_rst_n !== 1'b1 || reg_edges_out < 2)) begin
+      reg_reset_checks++;
+      if (reg_ack !== 1'b0) begin
+        if (reg_rst_n !== 1'b1) fail("reg_ack high while reg_rst_n is low");
+        else fail("reg_ack high in the first reg_clk cycle after reg_rst_n rose");
+      end
+    end
+    if (reg_clk) reg_edges_out = (reg_rst_n === 1'b1) ? reg_edges_out + 1 : 0;
+  end
+
   function automatic bit is_core_register(logic [7:0] address);
     return address >= ADDR_STATUS && address <= ADDR_COUNTER_CLEAR;
   endfunction
@@ -2206,6 +2225,313 @@ module flumendosa_tb;
   endtask
 
   // ==========================================================================
+  // Test: reg_reset
+  // ==========================================================================
+
+  int reg_reset_cases;
+  int reg_reset_abandoned;
+  int reg_reset_served;
+  int reg_reset_exit_min = 1000;
+  int reg_reset_exit_max;
+
+  function automatic void drive_request(reg_request_t request);
+    reg_req   = 1'b1;
+    reg_write = request.write;
+    reg_addr  = request.address;
+    reg_wdata = request.data;
+  endfunction
+
+  function automatic void drop_request();
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = 8'($urandom);
+    reg_wdata = $urandom;
+  endfunction
+
+  function automatic logic [31:0] reg_answer(reg_request_t request);
+    if (request.write) return 32'd0;
+    case (request.address)
+      ADDR_ID:              return ID_VALUE;
+      ADDR_SCRATCH:         return model_scratch;
+      ADDR_CONTROL:         return model_control;
+      ADDR_PACKETS_DROPPED: return model_packets_dropped;
+      default:              return 32'd0;
+    endcase
+  endfunction
+
+  function automatic void model_reg_write(reg_request_t request);
+    if (!request.write) return;
+    if (request.address == ADDR_SCRATCH) model_scratch = request.data;
+    if (request.address == ADDR_CONTROL) model_control = request.data & 32'h7F;
+  endfunction
+
+  function automatic string request_name(reg_request_t request);
+    return $sformatf("%0s of %02h", access_name[request.write], request.address);
+  endfunction
+
+  // Answer of an access served after the port left reset
+  function automatic void check_served(reg_request_t request, logic [31:0] data, logic [31:0] expected,
+                                      int edges, string what);
+    int limit;
+    limit = REG_RESET_EXIT + (is_core_register(request.address) ? CORE_ACK_MAX : REG_ACK_MAX);
+    reg_reset_served++;
+    if (edges < reg_reset_exit_min) reg_reset_exit_min = edges;
+    if (edges > reg_reset_exit_max) reg_reset_exit_max = edges;
+    if (data !== expected)
+      fail($sformatf("%s %s answered %08h after the register reset, expected %08h",
+                     what, request_name(request), data, expected));
+    if (edges > limit)
+      fail($sformatf("%s %s acknowledged %0d reg_clk edges after reg_rst_n rose, limit %0d",
+                     what, request_name(request), edges, limit));
+  endfunction
+
+  // The requester raises 'first' at a falling reg_clk edge and reg_rst_n
+  // falls fall_ns later for length_ns. With keep the request is held through
+  // the reset. Otherwise reg_req drops at the fall, and 'second' is raised
+  // just after the raise_edge-th rising reg_clk edge after the fall, or just
+  // after the rise when raise_edge is 0. Like any requester, it takes the
+  // first reg_ack that it sees as the answer.
+  task automatic reg_reset_access(input bit first_on, input reg_request_t first, input real fall_ns,
+                                  input real length_ns, input bit keep,
+                                  input bit second_on, input reg_request_t second, input int raise_edge);
+    bit          fallen;
+    bit          risen;
+    bit          raised;
+    bit          first_acked;
+    bit          first_early;
+    bit          first_in_reset;
+    bit          second_acked;
+    bit          second_in_reset;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] first_before;
+    logic [31:0] first_after;
+    logic [31:0] second_expected;
+    int          first_edge;
+    int          second_edge;
+    int          rise_edge;
+    int          start;
+
+    wait (reg_completed == reg_tickets);
+    @(negedge reg_clk);
+    reg_reset_cases++;
+    fallen          = 1'b0;
+    risen           = 1'b0;
+    raised          = 1'b0;
+    first_acked     = 1'b0;
+    first_early     = 1'b0;
+    first_in_reset  = 1'b0;
+    second_acked    = 1'b0;
+    second_in_reset = 1'b0;
+    first_before    = reg_answer(first);
+    second_expected = second.write ? 32'd0 : ID_VALUE;
+    start           = reg_cycle;
+    if (first_on) drive_request(first);
+
+    fork
+      // First access
+      if (first_on) begin
+        forever begin
+          @(negedge reg_clk);
+          if (first_acked) begin
+            if (!raised) drop_request();
+            break;
+          end
+          if (fallen && !keep) break;
+          if (reg_ack === 1'b1) begin
+            first_acked    = 1'b1;
+            first_early    = !fallen;
+            first_in_reset = fallen && !risen;
+            first_data     = reg_rdata;
+            first_edge     = reg_cycle;
+          end else if (reg_cycle - start > REG_TIMEOUT) begin
+            fail($sformatf("held %s never acknowledged", request_name(first)));
+            drop_request();
+            break;
+          end
+        end
+      end
+
+      // Register reset
+      begin
+        #(fall_ns);
+        fallen          = 1'b1;
+        reg_rst_n       = 1'b0;
+        reg_grace_until = reg_cycle + 4;
+        reg_resets++;
+        if (first_on && !first_acked && !keep) drop_request();
+        #(length_ns);
+        reg_rst_n        = 1'b1;
+        risen            = 1'b1;
+        rise_edge        = reg_cycle;
+        reg_settle_until = reg_cycle + 6;
+        model_scratch    = '0;
+        model_control    = CONTROL_DEFAULT;
+        first_after      = reg_answer(first);
+      end
+
+      // Second access, raised during the reset or just after it
+      if (second_on) begin
+        wait (fallen);
+        if (raise_edge > 0) begin
+          repeat (raise_edge) @(posedge reg_clk);
+          #(1.0);
+        end else begin
+          wait (risen);
+          #(0.5);
+        end
+        raised = 1'b1;
+        drive_request(second);
+        forever begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) begin
+            second_acked    = 1'b1;
+            second_in_reset = !risen;
+            second_data     = reg_rdata;
+            second_edge     = reg_cycle;
+            break;
+          end
+          if (reg_cycle - start > REG_TIMEOUT) begin
+            fail($sformatf("%s raised across the register reset never acknowledged", request_name(second)));
+            break;
+          end
+        end
+        @(negedge reg_clk);
+        drop_request();
+        wait (risen);
+      end
+    join
+
+    // First access: answered ahead of the fall, served after the rise, or abandoned
+    if (first_on) begin
+      if (first_acked && first_early) begin
+        if (first_data !== first_before)
+          fail($sformatf("%s acknowledged ahead of the register reset answered %08h, expected %08h",
+                         request_name(first), first_data, first_before));
+      end else if (first_in_reset) begin
+        fail($sformatf("held %s acknowledged during the register reset, so it is not served after it",
+                       request_name(first)));
+      end else if (first_acked) begin
+        check_served(first, first_data, first_after, first_edge - rise_edge, "held");
+        model_reg_write(first);
+      end else if (keep) begin
+        fail($sformatf("%s held through the register reset was not served", request_name(first)));
+      end else begin
+        reg_reset_abandoned++;
+      end
+    end
+
+    // Second access: served once the port has left reset
+    if (second_acked) begin
+      if (second_in_reset)
+        fail($sformatf("%s raised during the register reset acknowledged before reg_rst_n rose, read data %08h",
+                       request_name(second), second_data));
+      else check_served(second, second_data, second_expected, second_edge - rise_edge, "raised");
+      model_reg_write(second);
+    end
+
+    reg_expect(ADDR_SCRATCH, model_scratch, "SCRATCH after the register reset");
+    reg_expect(ADDR_CONTROL, model_control, "CONTROL after the register reset");
+  endtask
+
+  task automatic run_reg_reset();
+    real          phase_ns[4] = '{0.6, 3.2, 5.9, 8.7};
+    reg_request_t first;
+    reg_request_t second;
+    reg_request_t none;
+    int           iteration;
+    int           variant;
+    int           cycles;
+    real          fall_ns;
+    real          length_ns;
+
+    phase_name = "reg_reset setup";
+    echo_results = 1'b0;
+    set_traffic(0, 0, 100, ENGINE_EAGER);
+    none = '{write: 1'b0, address: ADDR_ID, data: 32'd0};
+
+    // Dropped packets give PACKETS_DROPPED a value that no other register holds
+    for (int s = 0; s < 13; s++) send_stray(1'b0);
+    wait_ingress_idle(30);
+    reg_expect(ADDR_PACKETS_DROPPED, 32'd13, "PACKETS_DROPPED ahead of the register resets");
+
+    // Core read abandoned by the reset, ID read raised after the second edge
+    for (int c = 0; c < 10; c++) begin
+      phase_name = $sformatf("reg_reset core read, fall in its cycle %0d, then ID", c);
+      reg_reset_access(1'b1, '{write: 1'b0, address: ADDR_PACKETS_DROPPED, data: 32'd0}, c * REG_PERIOD_NS + 2.1,
+                       45.0, 1'b0, 1'b1, '{write: 1'b0, address: ADDR_ID, data: 32'd0}, 2);
+    end
+
+    // SCRATCH write raised after the first edge, port idle
+    for (int k = 0; k < 5; k++) begin
+      phase_name = $sformatf("reg_reset idle, SCRATCH write, %0.1f ns reset", RESET_MIN_NS + 4.9 * k);
+      reg_reset_access(1'b0, none, 0.4 + 2.3 * k, RESET_MIN_NS + 4.9 * k, 1'b0,
+                       1'b1, '{write: 1'b1, address: ADDR_SCRATCH, data: 32'h5CA1_AB1E}, 1);
+      if (model_scratch !== 32'h5CA1_AB1E) fail("SCRATCH write raised during the register reset was lost");
+    end
+
+    // Reset fall in every cycle of a local and of a core access
+    iteration = 0;
+    for (int domain = 0; domain < 2; domain++) begin
+      cycles = (domain == 0) ? 4 : 10;
+      for (int c = 0; c < cycles; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          iteration++;
+          variant   = iteration % 6;
+          fall_ns   = c * REG_PERIOD_NS + phase_ns[p];
+          length_ns = RESET_MIN_NS + (iteration % 5) * 4.9;
+          if (domain == 1) first = '{write: 1'b0, address: ADDR_PACKETS_DROPPED, data: 32'd0};
+          else case (iteration % 3)
+            0:       first = '{write: 1'b1, address: ADDR_SCRATCH, data: $urandom};
+            1:       first = '{write: 1'b1, address: ADDR_CONTROL, data: 8 + $urandom_range(56)};
+            default: first = '{write: 1'b0, address: ADDR_ID, data: 32'd0};
+          endcase
+          phase_name = $sformatf("reg_reset %0s, fall at %0.1f ns, variant %0d", request_name(first), fall_ns, variant);
+          case (variant)
+            0: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b0,
+                                1'b1, '{write: 1'b0, address: ADDR_ID, data: 32'd0}, 2);
+            1: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b0,
+                                1'b1, '{write: 1'b1, address: ADDR_SCRATCH, data: 32'h5CA1_AB1E}, 1);
+            2: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b1, 1'b0, none, 0);
+            3: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b0,
+                                1'b1, '{write: 1'b1, address: ADDR_CONTROL, data: 8 + $urandom_range(56)}, 3);
+            4: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b0,
+                                1'b1, '{write: 1'b1, address: ADDR_SCRATCH, data: $urandom}, 0);
+            default: reg_reset_access(1'b1, first, fall_ns, length_ns, 1'b0, 1'b0, none, 0);
+          endcase
+        end
+      end
+    end
+    reg_expect(ADDR_PACKETS_DROPPED, 32'd13, "PACKETS_DROPPED after the register resets");
+
+    // Egress limit of a CONTROL write raised during the reset
+    phase_name = "reg_reset CONTROL write held across the reset";
+    set_control(32'd8);
+    reg_reset_access(1'b0, none, 3.0, 50.0, 1'b0, 1'b1, '{write: 1'b1, address: ADDR_CONTROL, data: 32'd20}, 1);
+    tick(150);
+    egr_limit_low  = sanitize_limit(model_control);
+    egr_limit_high = egr_limit_low;
+    push_result_chunk(RESULT_DENSE);
+    wait_quiet(20000, "egress after a CONTROL write held across the reset");
+
+    // A CONTROL write abandoned at the fall leaves the limit at 64
+    phase_name = "reg_reset CONTROL write abandoned";
+    reg_reset_access(1'b1, '{write: 1'b1, address: ADDR_CONTROL, data: 32'd12}, 1.2 * REG_PERIOD_NS, 50.0, 1'b0,
+                     1'b0, none, 0);
+    tick(150);
+    egr_limit_low  = sanitize_limit(model_control);
+    egr_limit_high = egr_limit_low;
+    push_result_chunk(RESULT_DENSE);
+    wait_quiet(20000, "egress after a CONTROL write abandoned by the reset");
+    set_control(CONTROL_DEFAULT);
+
+    $display("reg_reset: %0d accesses across a register reset, %0d abandoned, %0d served after the rise in %0d to %0d reg_clk edges",
+             reg_reset_cases, reg_reset_abandoned, reg_reset_served, reg_reset_exit_min, reg_reset_exit_max);
+    $display("reg_reset: reg_ack checked low at %0d reg_clk edges in or just after a register reset", reg_reset_checks);
+    check_counters("reg_reset");
+  endtask
+
+  // ==========================================================================
   // Test: reset_edges
   // ==========================================================================
 
@@ -2578,6 +2904,7 @@ module flumendosa_tb;
       "early_close":  run_early_close();
       "spanning":     run_spanning();
       "reset_edges":  run_reset_edges();
+      "reg_reset":    run_reg_reset();
       "min_reset":    run_min_reset();
       "read_latency": run_read_latency();
       "stress":       run_stress();
