@@ -33,9 +33,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register files have a typical view only, so they take 10%
+# The register files have a typical view only, so they take 10% on their
+# clock-to-output and on their setup and hold checks. A -cell_delay derate
+# leaves the checks alone. OpenSTA scales setup by the late -cell_check
+# factor and hold by the early one, so both are 1.10 (55 ps for 50 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Port electrical
