@@ -19,9 +19,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift and test capture are off in functional mode
+# Function requires scan_en low, so every flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
-# Clock gates pass their functional enable only
+# Function requires test_mode low, so clock gates pass their own enable only
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every flop shifts from its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Clock gates open for the whole of test
+# scan_en is left free, so its rise and fall at every scan flop's SE pin
+# are timed against the shift clocks like the chain pins.
+
+# test_mode is held at 1 by the chip through the whole of test, so every
+# clock gate's test enable stays high and scan_en reaches no gate enable.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -75,6 +77,11 @@ proc port_budget {clock budget ports} {
 port_budget clk     4500 {ing_* egr_* res_* stg_*}
 port_budget reg_clk 4500 {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
 port_budget clk     4500 {scan_en test_mode}
+
+# scan_en also reaches the SE pins of the reg_clk chain, so it carries the
+# same budget against reg_clk
+set_input_delay {*}[at_mean_arrival reg_clk] -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0    -add_delay [get_ports scan_en]
 
 # Chain 23 shifts on reg_clk, the others on clk
 set core_chains {}
