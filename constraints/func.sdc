@@ -109,9 +109,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n and reg_rst_n are asynchronous and reach only the first stage of a
-# reset synchronizer in each clock domain, so they carry no budget against
-# either clock and are bounded like the crossings.
+# rst_n and reg_rst_n are asynchronous and carry no budget against either
+# clock. Each is sampled by a reset synchronizer in each clock domain, and
+# is bounded like the crossings.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# reg_rst_n also masks reg_ack through one gate, and reg_ack must fall within
+# 500 ps of the reset's fall at the pins. OpenSTA subtracts reg_ack's output
+# delay from a max delay that ends on the port, so that delay is added back.
+set_max_delay [expr {500 + 4500}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
