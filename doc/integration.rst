@@ -293,8 +293,42 @@ synchronizer.
 ``test_mode`` opens every clock gate and ``scan_en`` selects the scan path of
 every flop. The chip must hold both at 0 in functional operation, because
 either one high opens every clock gate and the datapath then loses the data
-that it holds. In the shift mode both are timed with a budget of 45% of the
-shift clock, like the chain pins.
+that it holds. The chip must hold ``test_mode`` at 1 through the whole of
+test, shift and capture alike, so that every clock gate's test enable stays
+high and ``scan_en`` reaches no gate enable. A change of ``scan_en``, between
+shift and capture as in any other cycle, must reach the block's pin no earlier
+than the shift clock edge and within 45% of the period after it.
+
+The test pins and resets are timed by mode as given in the table below. A
+budget counts from the mean clock arrival at the block's registers, as in
+section 4.3, and the resets are bounded from the pin by ``set_max_delay``
+with no hold check.
+
+==================  =========================  ================================
+Pins                ``func``                   ``shift``
+==================  =========================  ================================
+``scan_en``         held at 0                  45% of ``clk`` and of
+                                               ``reg_clk``, at every scan flop
+``test_mode``       held at 0                  held at 1
+``scan_in[22:0]``   45% of ``clk``             45% of ``clk``
+``scan_out[22:0]``  45% of ``clk``             45% of ``clk``
+``scan_in[23]``     45% of ``reg_clk``         45% of ``reg_clk``
+``scan_out[23]``    45% of ``reg_clk``         45% of ``reg_clk``
+``rst_n``           1 ns to the synchronizers  10 ns to the synchronizers
+``reg_rst_n``       1 ns to the synchronizers  10 ns to the synchronizers
+                    and 500 ps to ``reg_ack``  and 500 ps to ``reg_ack``
+==================  =========================  ================================
+
+The timing models of section 9.2 are written from the functional constraints,
+so they hold arcs only for what is timed in that mode. ``scan_in`` has a
+setup and a hold arc and ``scan_out`` a clock-to-output arc, each against
+the clock of its chain. ``rst_n`` and ``reg_rst_n`` have a setup arc against
+``clk`` and against ``reg_clk``, from their bound to the synchronizers, and no
+hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
+chip must therefore time ``scan_en`` in the shift mode with the block's
+netlist, parasitics and shift constraints (section 9.1), and not with the
+models. The committed models of run r25 were written before ``reg_ack`` was
+masked by ``reg_rst_n``, and hold no arc from ``reg_rst_n`` to ``reg_ack``.
 
 8 Power
 =======

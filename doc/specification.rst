@@ -296,8 +296,11 @@ Clock          ``func``      ``shift``     Drives
 =============  ============  ============  ======================================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. In
-``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, and
-in ``func`` at 0. The core clock follows from the port rate. 400 Gb/s on a
+``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In
+``shift``, ``test_mode`` is held at 1 by case analysis, because the chip holds
+it high through the whole of test, and ``scan_en`` is timed at every scan
+flop with an input delay of 45% of the shift clock, against ``clk`` and
+``reg_clk``. The core clock follows from the port rate. 400 Gb/s on a
 512-bit bus needs 781 MHz, and 28% speedup for segment alignment gives
 1.0 GHz.
 
@@ -371,8 +374,9 @@ Wrapper          Macro                      Size (um)       Count  Use
 
 Both read and write clocks of every macro are tied to ``clk``, and the full
 write mask is used. The macros have a typical Liberty view only, with a 218 ps
-clock-to-output and 50 ps setup, and sign-off derates them by 10% (240 ps and
-55 ps). Every figure that rests on them is an estimate. The behavioural models
+clock-to-output and 50 ps setup and hold. Sign-off derates them by 10%, on the
+clock-to-output (240 ps late, 196 ps early) and on the setup and hold checks
+(55 ps each). Every figure that rests on them is an estimate. The behavioural models
 shipped with the kit have the wrong ports, so the project keeps its own models
 with the pin names of the LEF. The macros leave a read and a write of one word
 in one cycle undefined. Neither array does this, because the ring never writes
