@@ -58,7 +58,9 @@
       "+test=reset_edges",
       "+test=min_reset",
       "+test=read_latency",
-      "+test=stress"
+      "+test=stress",
+      "+test=early_close",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

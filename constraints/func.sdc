@@ -19,9 +19,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift and test capture are off in functional mode
+# Function requires scan_en low, so every flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
-# Clock gates pass their functional enable only
+# Function requires test_mode low, so clock gates pass their own enable only
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -33,9 +33,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register files have a typical view only, so they take 10%
+# The register files have a typical view only, so they take 10% on their
+# clock-to-output and on their setup and hold checks. A -cell_delay derate
+# leaves the checks alone. OpenSTA scales setup by the late -cell_check
+# factor and hold by the early one, so both are 1.10 (55 ps for 50 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Port electrical
@@ -104,9 +109,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n and reg_rst_n are asynchronous and reach only the first stage of a
-# reset synchronizer in each clock domain, so they carry no budget against
-# either clock and are bounded like the crossings.
+# rst_n and reg_rst_n are asynchronous and carry no budget against either
+# clock. Each is sampled by a reset synchronizer in each clock domain, and
+# is bounded like the crossings.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# reg_rst_n also masks reg_ack through one gate, and reg_ack must fall within
+# 500 ps of the reset's fall at the pins. OpenSTA subtracts reg_ack's output
+# delay from a max delay that ends on the port, so that delay is added back.
+set_max_delay [expr {500 + 4500}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]

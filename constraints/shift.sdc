@@ -19,9 +19,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every flop shifts from its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Clock gates open for the whole of test
+# scan_en is left free, so its rise and fall at every scan flop's SE pin
+# are timed against the shift clocks like the chain pins.
+
+# test_mode is held at 1 by the chip through the whole of test, so every
+# clock gate's test enable stays high and scan_en reaches no gate enable.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -33,9 +35,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register files have a typical view only, so they take 10%
+# The register files have a typical view only, so they take 10% on their
+# clock-to-output and on their setup and hold checks. A -cell_delay derate
+# leaves the checks alone. OpenSTA scales setup by the late -cell_check
+# factor and hold by the early one, so both are 1.10 (55 ps for 50 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Port electrical
@@ -71,6 +78,11 @@ port_budget clk     4500 {ing_* egr_* res_* stg_*}
 port_budget reg_clk 4500 {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
 port_budget clk     4500 {scan_en test_mode}
 
+# scan_en also reaches the SE pins of the reg_clk chain, so it carries the
+# same budget against reg_clk
+set_input_delay {*}[at_mean_arrival reg_clk] -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0    -add_delay [get_ports scan_en]
+
 # Chain 23 shifts on reg_clk, the others on clk
 set core_chains {}
 for {set chain 0} {$chain < 23} {incr chain} {
@@ -97,9 +109,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n and reg_rst_n are asynchronous and reach only the first stage of a
-# reset synchronizer in each clock domain, so they carry no budget against
-# either clock and are bounded like the crossings.
+# rst_n and reg_rst_n are asynchronous and carry no budget against either
+# clock. Each is sampled by a reset synchronizer in each clock domain, and
+# is bounded like the crossings.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# reg_rst_n also masks reg_ack through one gate, and reg_ack must fall within
+# 500 ps of the reset's fall at the pins. OpenSTA subtracts reg_ack's output
+# delay from a max delay that ends on the port, so that delay is added back.
+set_max_delay [expr {500 + 4500}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
