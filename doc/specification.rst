@@ -208,8 +208,14 @@ with more than ``LANES`` nonzeros, and while the staging array is full. A zero
 run gives one zero row per cycle. A token that gives no row (a zero run with
 n = 0, a surplus token, a partial token at a packet end) takes one cycle, two
 for a surplus bitmap group longer than 32 halfwords, and so does the close of
-a chunk of 128 rows by an early chunk start. The bound that verification
-applies to every row is given in section 11.2.
+a chunk of 128 rows by an early chunk start. An early chunk start reaches the
+decoder as a close token, which the aligner sends as soon as the beat with
+``ing_chunk_start`` is the head of its beat ring, ahead of the packet's first
+token and whatever the packet buffer does with the packet's later beats. The
+close token fills and closes the open chunk, so the first fill row follows
+the chunk's last row in the next cycle. The aligner sends no close token when
+no chunk is open. The bound that verification applies to every row is given
+in section 11.2.
 
 3.4 Staging ring
 ----------------
@@ -889,3 +895,10 @@ aligner's unit testbench were rerun on this change, and they passed.
 
 With both changes, synthesis gives 68,818 cells after the first (run r15) and
 68,772 after the second.
+
+Two further changes were made under the freeze, each for a failing testbench
+run. The register port's acknowledge is masked by ``reg_rst_n`` and its
+sequencer takes the early reset stage (section 5.2, run ``test=reg_reset``),
+and an early chunk start is passed to the decoder as a close token (section
+3.3, run ``test=early_close``). Synthesis of the RTL with all four changes
+gives 68,787 cells (run r29).
