@@ -58,15 +58,13 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.sync_n", "u_core_reset_in_reg.sync_n"]
-modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset, sampled on its data input by a reset synchronizer in each domain, which resets its logic synchronously"
 
 [[crossing]]
 scheme = "reset"
 from   = ["reg_rst_n"]
 to     = ["u_reg_reset.sync_n", "u_reg_reset_in_core.sync_n"]
-modes  = ["func"]
-reason = "register reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "register reset, sampled on its data input by a reset synchronizer in each domain, which resets its logic synchronously. Its raw level also masks the reg_ack output through one gate, bounded to 500 ps from pin to pin."
 
 [[crossing]]
 scheme = "synchroniser"
