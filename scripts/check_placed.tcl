@@ -44,8 +44,9 @@ if {[catch {read_sdc $sdc} message]} {
 
 # Unconstrained endpoints, unclocked registers, loops and generated clocks
 # without a master. The two asynchronous resets have no input delay and end
-# on the first stage of a reset synchronizer: set_max_delay bounds them, and
-# check_setup still lists them, so exactly those items are allowed.
+# on the first stage of a reset synchronizer (reg_rst_n on reg_ack too):
+# set_max_delay bounds them, and check_setup still lists them, so exactly
+# those items are allowed.
 # In shift mode OpenSTA passes no edge through a clock gate whose test
 # enable is held at 1 and lists every gated register as unclocked, so
 # shift is only read here; the sign-off early run judges it.
