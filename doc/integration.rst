@@ -328,7 +328,9 @@ hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
 chip must therefore time ``scan_en`` in the shift mode with the block's
 netlist, parasitics and shift constraints (section 9.1), and not with the
 models. The committed models of run r25 were written before ``reg_ack`` was
-masked by ``reg_rst_n``, and hold no arc from ``reg_rst_n`` to ``reg_ack``.
+masked by ``reg_rst_n``, and hold no arc from ``reg_rst_n`` to ``reg_ack``. A
+model written from the present design holds a combinational arc between the
+two.
 
 8 Power
 =======
