@@ -96,7 +96,7 @@ port_budget reg_clk 4500 {scan_in[23] scan_out[23]}
 # ----------------------------------------------------------------------------
 
 # The two clocks stay asynchronous in test. No chain crosses between them,
-# and the functional crossings keep the bound of one clk period.
+# and the functional crossings are bounded by one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same reason, register port to core
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -214,8 +214,15 @@ Both resets are active low, asynchronous at the pins and synchronized inside
 the block. Each must be held low for at least 4 ``reg_clk`` cycles (40 ns),
 alone or together, with both clocks running, as the Flumendosa-PDX
 Specification, section 5.2, derives. ``rst_n`` resets the core and
-``reg_rst_n`` the register file. The pins have no timing budget and are
-bounded by one ``clk`` period to the first synchronizer stage.
+``reg_rst_n`` the register file. The pins have no timing budget. In the
+functional mode each is bounded by one ``clk`` period to the first stage of
+its reset synchronizers, and in scan shift by one shift period.
+``reg_rst_n`` also masks ``reg_ack`` through one gate, bounded to 500 ps from
+pin to pin in both modes, so ``reg_ack`` falls with the reset whatever the
+phase of ``reg_clk``. A controller that samples ``reg_ack`` on ``reg_clk``
+can therefore see a shortened pulse or a metastable value at the edge after
+the fall, and must treat ``reg_ack`` as void from the fall of ``reg_rst_n``
+on, as the Flumendosa-PDX Interface Specification, section 5.4, states.
 
 4.3 Port timing
 ---------------

@@ -555,7 +555,8 @@ Ports             Edge       Input delay   Output delay  Left at SS      Consequ
 ``stg_``          east       500 ps        500 ps        about 440 ps    read pipeline starts and ends at the
                                                                          east edge
 ``reg_``          north      4.5 ns        4.5 ns        about 5.5 ns    register file near the north edge
-other north       north      45%           45%           55% of period   resets synchronized, test inputs static
+other north       north      45%           45%           55% of period   resets synchronized, ``scan_en`` timed
+                                                                         in shift, ``test_mode`` static
 ================  =========  ============  ============  ==============  =========================================
 
 The staging read pipeline has five stages: pin input registers at the east
@@ -584,9 +585,12 @@ change that its whole-block route brings: run r23 read +16.4 ps before that
 route and +8.5 ps after it, in sign-off.
 
 Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
-no more than one ``clk`` period and have a false path on hold. Every crossing
-is a synchronizer, a reset synchronizer, or a bus held stable while a
-synchronized flag qualifies it. There is no multicycle path inside a clock.
+one ``clk`` period in the functional mode and one shift period in scan shift,
+and have a false path on hold. Every crossing is a synchronizer, a reset
+synchronizer, or a bus held stable while a synchronized flag qualifies it.
+The one path from a reset pin to logic outside its synchronizers is the mask
+of ``reg_ack`` by ``reg_rst_n`` (section 5.2), bounded to 500 ps from pin to
+pin. There is no multicycle path inside a clock.
 
 9 Power grid
 ============
