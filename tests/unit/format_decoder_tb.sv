@@ -211,6 +211,18 @@ module format_decoder_tb;
     model_open = 1'b0;
   endfunction
 
+  // Chunk fill to 128 rows and close
+  function automatic void model_fill_close(int emitted);
+    if (model_count < CHUNK_ROWS) begin
+      model_fault = 1'b1;
+    end
+    while (model_count < CHUNK_ROWS) begin
+      model_row('0);
+      emitted++;
+    end
+    model_close(emitted > 0);
+  endfunction
+
   // A close rides on the last row that its own step emitted, if any. A
   // close token that finds the open chunk short flags it, while one that
   // finds exactly 128 rows leaves the flag as it was. With no chunk open it
@@ -221,15 +233,7 @@ module format_decoder_tb;
 
     if (t.kind == KIND_CLOSE) begin
       if (model_open) begin
-        emitted = 0;
-        if (model_count < CHUNK_ROWS) begin
-          model_fault = 1'b1;
-        end
-        while (model_count < CHUNK_ROWS) begin
-          model_row('0);
-          emitted++;
-        end
-        model_close(emitted > 0);
+        model_fill_close(0);
       end
       return;
     end
@@ -277,14 +281,7 @@ module format_decoder_tb;
     endcase
 
     if (t.finish) begin
-      if (model_count < CHUNK_ROWS) begin
-        model_fault = 1'b1;
-      end
-      while (model_count < CHUNK_ROWS) begin
-        model_row('0);
-        emitted++;
-      end
-      model_close(emitted > 0);
+      model_fill_close(emitted);
     end
   endfunction
 
