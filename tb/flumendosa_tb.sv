@@ -398,7 +398,7 @@ module flumendosa_tb;
     if (expected_rows[model_base + CHUNK_ROWS - 1].beat < beat)
       expected_rows[model_base + CHUNK_ROWS - 1].beat = beat;
     if (model_rowless > 0) begin
-      expected_rows[model_base + CHUNK_ROWS - 1].gap += model_rowless + 1;
+      expected_rows[model_base + CHUNK_ROWS - 1].gap += model_rowless;
       model_rowless = 0;
     end
     chunk_flags.push_back(model_error);
@@ -431,8 +431,8 @@ module flumendosa_tb;
     logic [511:0] row;
     if (start) begin
       if (model_open) begin
-        // A full chunk's close follows its row 127 down the pipeline, so row
-        // 127 keeps an allowance. Fill rows of a short chunk take none.
+        // Closing a full chunk takes the decoder one cycle before its row
+        // 127 is published. Fill rows of a short chunk take none.
         if (model_rows >= CHUNK_ROWS) model_rowless++;
         model_close(first_id);
       end
