@@ -102,3 +102,18 @@ built     = "$build/views/flumendosa.lef"
 [[rebuilt]]
 committed = "views/flumendosa_*.lib"
 built     = "$build/views/flumendosa_*.lib"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# The register port of release 1.0: accesses served after reg_rst_n falls
+[[fault]]
+patch = "tests/cases/faults/register_reset_late.patch"
+fails = "bench:run/test=reg_reset"
+
+# The expander of release 1.0: an early chunk start closes the open chunk
+# only with the new packet's first complete token
+[[fault]]
+patch = "tests/cases/faults/chunk_close_late.patch"
+fails = "bench:run/test=early_close"
