@@ -25,8 +25,8 @@ proc verdict {ok name detail} {
 # ============================================================================
 
 # Arcs of the model as {pin type related_pin edge} -> values. Checks hold one
-# value in ps, clocked outputs {index values} over the load in fF. Each pin's
-# capacitance goes to pin_capacitance.
+# value in ps, clocked and combinational outputs {index values} over the load
+# in fF. Each pin's capacitance goes to pin_capacitance.
 proc read_model {path} {
   set ::pin_capacitance {}
   set handle [open $path r]
@@ -62,7 +62,7 @@ proc read_model {path} {
       set numbers [split [string map {{ } {}} $numbers] ,]
       if {$type in {setup_rising hold_rising}} {
         dict set arcs [list $pin $type $related $edge] [lindex $numbers 0]
-      } elseif {$type eq "rising_edge"} {
+      } elseif {$type in {rising_edge combinational}} {
         dict set arcs [list $pin $type $related $edge] [list $index $numbers]
       }
       # Only the delay table of a group counts, not its transition table
@@ -210,6 +210,10 @@ if {[catch {
         if {[$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} {
           continue
         }
+        # A path to an output is a combinational arc, compared below
+        if {[get_property [get_property $path_end endpoint] is_port]} {
+          continue
+        }
         set related [dict get $port_of [get_name [$path_end target_clk]]]
         set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
         set latency [sta::time_sta_ui [$path_end target_clk_delay]]
@@ -252,9 +256,15 @@ if {[catch {
           if {[$path_end is_unconstrained] || [$path_end min_max] ni $sides} {
             continue
           }
+          # A path from an input port is a combinational arc of the model,
+          # compared unloaded only
           set start [get_property $path_end startpoint]
           if {[get_property $start is_port]} {
-            error "$pin is reached from port [get_full_name $start], a path that the model does not hold"
+            if {$port_load == 0 && [$path_end min_max] eq "max"} {
+              dict set block [list $pin combinational [get_full_name $start] $edge] \
+                [sta::time_sta_ui [$path_end data_arrival_time]]
+            }
+            continue
           }
           set related [dict get $port_of [get_name [get_property $path_end startpoint_clock]]]
           set side [expr {[$path_end min_max] eq "max" ? "latest" : "earliest"}]
@@ -268,11 +278,12 @@ if {[catch {
   # Comparison
   # ==========================================================================
 
-  # Only the first three are held to the tolerance
+  # Only the first four are held to the tolerance
   set kinds {
     setup_rising   "input setup"
     hold_rising    "input hold"
     latest         "output delay"
+    combinational  "combinational delay"
     latest_load    "output delay, latest at load"
     earliest_load  "output delay, earliest at load"
   }
@@ -291,7 +302,7 @@ if {[catch {
       continue
     }
     set value [dict get $model $model_key]
-    if {$kind eq "latest"} {
+    if {$kind in {latest combinational}} {
       set value [table_value $value [dict get $::pin_capacitance $pin]]
     } elseif {$kind in {latest_load earliest_load}} {
       set value [table_value $value [expr {$load + [dict get $::pin_capacitance $pin]}]]
@@ -301,7 +312,7 @@ if {[catch {
     if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
       dict set worst $kind [list $difference $pin $edge $figure $value]
     }
-    if {$kind in {setup_rising hold_rising latest} && abs($difference) > $tolerance} {
+    if {$kind in {setup_rising hold_rising latest combinational} && abs($difference) > $tolerance} {
       lappend outside [format "%s %s %s from %s: model %.1f ps, block %.1f ps, difference %+.1f ps" \
         $pin [dict get $kinds $kind] $edge $related $value $figure $difference]
     }
@@ -312,6 +323,8 @@ if {[catch {
     lassign $model_key pin type related edge
     if {$type eq "rising_edge"} {
       set found [dict exists $block [list $pin latest $related $edge]]
+    } elseif {$type eq "combinational"} {
+      set found [dict exists $block [list $pin combinational $related $edge]]
     } else {
       set found [dict exists $block $model_key]
     }
