@@ -23,9 +23,13 @@ with the block, written by ``make views``; its abstract equals r15's. Run
 r27 is release 1.0: ``make signoff`` in a clean checkout of commit a6328ab,
 which gives SIGNOFF PASS under the release bars. Its databases, abstract
 and timing models are byte for byte r25's, so every r25 figure below is
-r27's too; the pin order is generated from r27. The open items are listed
-in the README. Figures of earlier runs that are not yet restated for run
-r25 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
+r27's too. Run r29 is ``make signoff`` of the mended register port and
+chunk close, with ``scan_en`` timed in scan shift and the register files'
+checks derated, in a clean clone of commit e53f080, finished from commit
+74e4f31. Its timing models are committed with the block, its abstract
+equals r25's, and the pin order is generated from it. The open items are
+listed in the README. Figures of earlier runs that are not yet restated for
+run r29 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========
@@ -190,15 +194,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r25 states them
+the registers, as the timing model of run r29 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        286.1 to 402.4 ps   218.8 to 306.9 ps   179.6 to 253.2 ps
-``reg_clk``    60.3 to 69.3 ps     45.3 to 52.3 ps     36.9 to 43.1 ps
+``clk``        288.1 to 399.0 ps   219.9 to 303.9 ps   178.7 to 250.5 ps
+``reg_clk``    61.6 to 70.8 ps     46.2 to 53.5 ps     37.7 to 44.1 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -281,7 +285,7 @@ Flumendosa-PDX Interface Specification, section 5.3.
 The block has 24 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``, both at 100 MHz,
 with ``scan_en`` and ``test_mode`` high. Every flop is on a chain, and the
-register files are not scanned. The chain lengths of run r25 are given in the
+register files are not scanned. The chain lengths of run r29 are given in the
 table below.
 
 ==============  ===========  ======================  ================
@@ -334,10 +338,8 @@ the clock of its chain. ``rst_n`` and ``reg_rst_n`` have a setup arc against
 hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
 chip must therefore time ``scan_en`` in the shift mode with the block's
 netlist, parasitics and shift constraints (section 9.1), and not with the
-models. The committed models of run r25 were written before ``reg_ack`` was
-masked by ``reg_rst_n``, and hold no arc from ``reg_rst_n`` to ``reg_ack``. A
-model written from the present design holds a combinational arc between the
-two.
+models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.0 ps
+at SS at the pin's own load in run r29's model).
 
 8 Power
 =======
@@ -450,7 +452,9 @@ edge against the rising edge of its clock, and for each output the latest
 clock-to-output delay over a table of the load. It holds no derate, since the
 model writer sets derates aside. Sign-off times the block with 5% OCV and a
 further 10% on the register files, so the chip must apply its own OCV to the
-model's arcs as to any cell.
+model's arcs as to any cell. The one path from an input to an output,
+from ``reg_rst_n`` to ``reg_ack``, is held as a combinational arc over the
+load.
 
 ``scripts/compare_views.tcl`` times the routed block at each corner, with the
 same parasitics and constraints, every port from the clock edge and no derate,
@@ -459,7 +463,8 @@ figure is the data delay less the capture clock's latency plus the register's
 setup time, and its hold figure the latency less the data delay plus the hold
 time, each the worst over its endpoints. An output's figure is its latest
 clock-to-output delay with the port's own load, where the model's table is
-read at the pin's capacitance. Any figure more than 1.0 ps from the block's,
+read at the pin's capacitance, and the combinational arc is compared the
+same way. Any figure more than 1.0 ps from the block's,
 and any arc in one that the other lacks, fails the check.
 
 The tolerance follows from what a correct model can differ by, which is the
@@ -474,24 +479,25 @@ tolerance, by up to 110 ps on an input's setup, 120 ps on its hold and
 
 Two differences remain that the model cannot hold, and the check reports
 them as figures without failing. At the constraints' load of 10 fF the
-model's latest output delay was up to 3.1 ps earlier than the block's at SS,
-because its table extends the load at the driving cell alone and leaves out
-the wire behind it. The model has one clock-to-output figure, the latest, and
-the block's earliest output delay was up to 27.1 ps earlier than it at SS and
-14.0 ps at FF. A neighbour's input timed against the model is therefore
-optimistic by up to 3.1 ps in setup and 27.1 ps in hold (4.4 ps and 26.0 ps
-in run r11). The chip must leave these margins on paths from the block's
+model's latest output delay was up to 3.3 ps earlier than the block's at SS
+in run r29, because its table extends the load at the driving cell alone and
+leaves out the wire behind it. The model has one clock-to-output figure, the
+latest, and the block's earliest output delay was up to 27.7 ps earlier than
+it at SS and 14.4 ps at FF. A neighbour's input timed against the model is
+therefore optimistic by up to 3.3 ps in setup and 27.7 ps in hold (4.4 ps
+and 26.0 ps in run r11). The chip must leave these margins on paths from the block's
 outputs, or time them flat with the netlist and parasitics of section 9.1.
-The figures of run r25 are given in the table below.
+The figures of run r29 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r25)             SS           TT           FF
+Block less model (run r29)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +3.10 ps     +2.64 ps     +2.50 ps
-Output delay at 10 fF, earliest        -27.13 ps    -18.58 ps    -13.96 ps
+``reg_rst_n`` to ``reg_ack``           0.00 ps      0.00 ps      0.00 ps
+Output delay at 10 fF, latest          +3.29 ps     +2.72 ps     +2.60 ps
+Output delay at 10 fF, earliest        -27.70 ps    -18.96 ps    -14.36 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views
