@@ -37,3 +37,10 @@ r24,666b953,ECO open nets routed among kept wires (stopped on DRT-1231),24,,,,,,
 r25,ed0b93c,ECO whole-block reroute with local-net routes (sign-off PASS),24,79815,12100,13.4,0.0,0.3,0,0,r09_eco_route_r23.rst
 r27,a6328ab,release: make signoff from a clean clone (SIGNOFF PASS with --release),24,79815,12100,13.4,0.0,0.3,0,0,r10_release.rst
 r28,a6328ab,placement (clean-clone CI),24,70915,,-0.1,-0.4,,,,r10_release.rst
+r29,e53f080,placement,24,70661,,-1.2,-20.2,,,,r11_register_reset_chunk_close.rst
+r29,e53f080,cts,24,78551,11990,3.6,0.0,0.4,,,r11_register_reset_chunk_close.rst
+r29,e53f080,global route,24,,,-47.0,-5716.9,-2.3,0,,r11_register_reset_chunk_close.rst
+r29,e53f080,global route repaired,24,,,10.1,0.0,5.0,0,,r11_register_reset_chunk_close.rst
+r29,e53f080,detailed route (extracted),24,,,-39.8,-878.8,-4.3,0,0,r11_register_reset_chunk_close.rst
+r29,e53f080,ECO whole-block reroute (flow timing before the route),24,,,13.0,0.0,5.0,,0,r11_register_reset_chunk_close.rst
+r30,74e4f31,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r11_register_reset_chunk_close.rst
