@@ -20,9 +20,10 @@ clock buffers are left grey.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it: run r29, the `make signoff`
-of the mended register port and chunk close (record R11), and its sign-off
-run r29b. Figures that rest on the abstract register-file models are
-estimates.
+of the mended register port and chunk close (commit e53f080, finished from
+commit 74e4f31; record R11), and its sign-off run r29b. Figures in bold miss
+their limit and stand in `signoff/pending`. Figures that rest on the
+abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
