@@ -6,28 +6,41 @@
 source flow/setup.tcl
 open_stage $build/6_route.odb
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
-# Parasitics
+# Parasitics and constraints
 # ============================================================================
 
 # The repair starts from the extraction of the routed database, one file a
 # corner. A net that the repair changes loses its extracted parasitics, so
 # it takes the placement estimate with the wire values of setup.tcl. Without
 # an estimate source such nets would be timed with no wire at all.
-foreach corner {SS FF TT} {
-  set spef $build/spef/$corner.spef
-  if {![file exists $spef]} {
-    error "eco: $spef is missing; run make extract first"
+proc read_extraction {} {
+  foreach corner {SS FF TT} {
+    set spef $::build/spef/$corner.spef
+    if {![file exists $spef]} {
+      error "eco: $spef is missing; run make extract first"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+
+# The constraints are read with the extraction in place, as sign-off reads
+# them: the port budgets count from the register whose clock arrives
+# nearest the mean, and that register is chosen when the constraints are
+# read. On run r29 they were read first, with no parasitics, so the ports
+# of the clk domain counted from a register other than sign-off's, and two
+# port inputs that this stage held at +7.3 ps of hold at FF read -3.0 ps at
+# sign-off. The extraction is read again after the constraints, since a
+# port load set after the parasitics is timed wrongly until they are read
+# again.
+read_extraction
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_extraction
 est::set_parasitics_src placement
 
 set slow [sta::find_scene SS]
@@ -61,6 +74,56 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+
+# The tree builder can hang a register that lies far from its cluster on a
+# leaf. On run r29 u_ingress_aligner.read_word[229] sat 62 um from the BUFx8
+# of its leaf, whose other sinks lie within 17 um of it, and its clock pin
+# read 60.7 ps of slew at TT against the limit of 60 ps (the next clock pin
+# of the block 35.6 ps). Each register clock pin whose slew exceeds the
+# target gets a clock buffer of its own at the pin, which drives it over a
+# stub. The timer's slew_max is the largest of the corners, here SS's (about
+# 8% over TT on this tree). The new cells are timed from here on and
+# legalized with the delay cells below.
+set clock_slew_target 45
+set clock_buffer_cell BUFx4_ASAP7_75t_L
+
+# Register clock pins over the target, with their slew
+proc slow_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_slew_target} {
+      lappend found $pin $slew
+    }
+  }
+  return $found
+}
+
+set clock_buffers 0
+foreach {pin slew} [slow_clock_pins] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  insert_buffer -load_pins $pin -buffer_cell $clock_buffer_cell \
+    -buffer_name eco_clock -net_name eco_clock_net -location [list $x $y]
+  puts [format "eco: clock buffer at %s, %.1f ps before, %.1f ps after" \
+    [get_full_name $pin] $slew [get_property $pin slew_max]]
+  incr clock_buffers
+}
+# A pin still over the target fails the stage
+set left [slow_clock_pins]
+if {[llength $left] > 0} {
+  error [format "eco: clock pin %s reads %.1f ps of slew after its buffer" \
+    [get_full_name [lindex $left 0]] [lindex $left 1]]
+}
+set handle [open $build/eco_summary.txt a]
+puts $handle [format "%-10s %d clock buffers" "clock" $clock_buffers]
+close $handle
 
 # ============================================================================
 # Setup repair
@@ -97,7 +160,7 @@ proc setup_swaps {{to ""}} {
     if {![regexp {\s[v^] (\S+)/\S+ \((\S+)_ASAP7_75t_L\)\s*$} $line -> name cell]} {
       continue
     }
-    if {[string match eco_hold* $name]} {
+    if {[string match eco_hold* $name] || [string match eco_clock* $name]} {
       continue
     }
     set inst [get_cells -quiet $name]
