@@ -26,10 +26,14 @@ and timing models are byte for byte r25's, so every r25 figure below is
 r27's too. Run r29 is ``make signoff`` of the mended register port and
 chunk close, with ``scan_en`` timed in scan shift and the register files'
 checks derated, in a clean clone of commit e53f080, finished from commit
-74e4f31. Its timing models are committed with the block, its abstract
-equals r25's, and the pin order is generated from it. The open items are
-listed in the README. Figures of earlier runs that are not yet restated for
-run r29 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
+74e4f31. Run r31 is r29's routed design with the ECO stage of commit
+c8ae477, which reads the constraints after the extraction and gives one far
+register a clock buffer of its own; it gives SIGNOFF PASS. Its timing
+models are committed with the block, its abstract equals r25's, and the pin
+order is generated from it. Its stages up to routing are r29's, so r29's
+figures of those stages (scan chains among them) are r31's too. The open
+items are listed in the README. Figures of earlier runs that are not yet
+restated for run r31 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========
@@ -194,15 +198,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r29 states them
+the registers, as the timing model of run r31 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        288.1 to 399.0 ps   219.9 to 303.9 ps   178.7 to 250.5 ps
-``reg_clk``    61.6 to 70.8 ps     46.2 to 53.5 ps     37.7 to 44.1 ps
+``clk``        288.9 to 427.2 ps   219.7 to 324.8 ps   178.6 to 265.4 ps
+``reg_clk``    61.8 to 70.1 ps     46.4 to 52.8 ps     37.8 to 43.4 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -338,8 +342,8 @@ the clock of its chain. ``rst_n`` and ``reg_rst_n`` have a setup arc against
 hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
 chip must therefore time ``scan_en`` in the shift mode with the block's
 netlist, parasitics and shift constraints (section 9.1), and not with the
-models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.0 ps
-at SS at the pin's own load in run r29's model).
+models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.3 ps
+at SS at the pin's own load in run r31's model).
 
 8 Power
 =======
@@ -480,24 +484,24 @@ tolerance, by up to 110 ps on an input's setup, 120 ps on its hold and
 Two differences remain that the model cannot hold, and the check reports
 them as figures without failing. At the constraints' load of 10 fF the
 model's latest output delay was up to 3.3 ps earlier than the block's at SS
-in run r29, because its table extends the load at the driving cell alone and
+in run r31, because its table extends the load at the driving cell alone and
 leaves out the wire behind it. The model has one clock-to-output figure, the
 latest, and the block's earliest output delay was up to 27.7 ps earlier than
 it at SS and 14.4 ps at FF. A neighbour's input timed against the model is
 therefore optimistic by up to 3.3 ps in setup and 27.7 ps in hold (4.4 ps
 and 26.0 ps in run r11). The chip must leave these margins on paths from the block's
 outputs, or time them flat with the netlist and parasitics of section 9.1.
-The figures of run r29 are given in the table below.
+The figures of run r31 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r29)             SS           TT           FF
+Block less model (run r31)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
 ``reg_rst_n`` to ``reg_ack``           0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +3.29 ps     +2.72 ps     +2.60 ps
-Output delay at 10 fF, earliest        -27.70 ps    -18.96 ps    -14.36 ps
+Output delay at 10 fF, latest          +3.29 ps     +2.73 ps     +2.60 ps
+Output delay at 10 fF, earliest        -27.71 ps    -19.03 ps    -14.39 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views

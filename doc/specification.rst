@@ -582,7 +582,11 @@ to their SLVT twins, which have the same outline and pins (399 cells in run
 r23, whose SLVT share is then 0.88% against the limit of 28%), and finishes
 hold by delay cells at the endpoints under 5 ps at FF. The 10 ps cover the
 change that its whole-block route brings: run r23 read +16.4 ps before that
-route and +8.5 ps after it, in sign-off.
+route and +8.5 ps after it, in sign-off. The stage reads the constraints
+after the extraction, as sign-off does, since the port budgets count from the
+register nearest the mean clock arrival as timed when they are read. Before
+its repairs it gives each register clock pin over 45 ps of slew a clock
+buffer of its own (one pin in run r31, 62 um from its leaf buffer).
 
 Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
 one ``clk`` period in the functional mode and one shift period in scan shift,

@@ -44,3 +44,8 @@ r29,e53f080,global route repaired,24,,,10.1,0.0,5.0,0,,r11_register_reset_chunk_
 r29,e53f080,detailed route (extracted),24,,,-39.8,-878.8,-4.3,0,0,r11_register_reset_chunk_close.rst
 r29,e53f080,ECO whole-block reroute (flow timing before the route),24,,,13.0,0.0,5.0,,0,r11_register_reset_chunk_close.rst
 r30,74e4f31,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r11_register_reset_chunk_close.rst
+r29b,74e4f31,sign-off of r29 (SIGNOFF FAIL: hold at FF and one clock-pin slew),24,79151,12046,16.4,0.0,-3.0,0,0,r11_register_reset_chunk_close.rst
+r31,c8ae477,ECO whole-block reroute (flow timing before the route; stages to routing are r29's),24,,,13.0,0.0,5.0,,0,r12_hold_reference_clock_slew.rst
+r31b,9d18e42,sign-off of r31 (SIGNOFF PASS; --record),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
+r31c,33ae31e,release: make signoff with --release in the clone of r31 (SIGNOFF PASS; no stage rebuilt),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
+r32,33ae31e,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r12_hold_reference_clock_slew.rst

@@ -7,9 +7,9 @@ engine, holds them in a 128-row staging array, and recompresses the reduced
 rows for egress. It is one flat level, `flumendosa`, in ASAP7 at 1.0 GHz,
 with 16 register-file macros.
 
-![Floorplan of run r29](runs/layout_floorplan.png)
+![Floorplan of run r31](runs/layout_floorplan.png)
 
-The finished layout of run r29 with routing hidden (`make picture`):
+The finished layout of run r31 with routing hidden (`make picture`):
 segment buffer macros (S0 to S7) in two columns on the west edge, staging
 array macros (B0 to B7) on the east edge, the expander's units in the upper
 half and the recompressor in the lower half. Cells are coloured by unit;
@@ -19,40 +19,48 @@ clock buffers are left grey.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that produced it: run r29, the `make signoff`
-of the mended register port and chunk close (commit e53f080, finished from
-commit 74e4f31; record R11), and its sign-off run r29b. Figures in bold miss
-their limit and stand in `signoff/pending`. Figures that rest on the
-abstract register-file models are estimates.
+measured figure, with the run that produced it: run r31, the routed design
+of run r29 (commit e53f080) with the ECO stage of commit c8ae477 and the
+stages after it (record R12), its sign-off run r31b and the release run
+r31c. Figures that rest on the abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 980 rows per kcycle | 986 (40 chunks) | r29b sign-off (bench `test=workload`) |
-| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r29b sign-off (bench `test=read_latency`) |
-| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +171.4 ps at SS in bank 6 (estimate) | r29, `scripts/read_path.tcl` |
-| Setup at SS, 5% OCV, extracted | 0 ps | +16.4 ps WNS, 0 TNS (estimate) | r29b sign-off |
-| Hold at SS and FF | 0 ps | +0.7 ps at SS; **-3.0 ps at FF on 2 endpoints** (`stg_rd_addr[5]` and `[4]`, both modes; open) (estimate) | r29b sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 311.8 ps of 320 ps at SS, worst load 14.6 of 23.0 fF | r29b sign-off |
-| SLVT share | at most 28% of cells | 1.19% (938 of 79,151) | r29, `scripts/vt_share.py` |
-| Static IR drop per rail | at most 3% | 1.62% VDD, 2.44% VSS (estimate) | r29b sign-off |
-| Power, sustained workload | measured | 125.4 mW, 88.3 mW of it in the macros (estimate) | r29b sign-off |
-| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r29b sign-off `macros`, `scripts/check_floorplan.py` |
-| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,561 M7 shapes on them; 796 of 796 free in the abstract | r29, `scripts/m7_reserved.py` |
-| Utilization, frozen outline | 46% | 46.3%, core 148.50 x 237.60 um | r29, `scripts/check_floorplan.py` |
-| Die area | at most 36,971 um2 | 36,970 um2 | r29b sign-off |
-| Cells | 100,000 limit | 68,771 at synthesis (sign-off count), 79,151 placed | r29b sign-off |
-| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r29, `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
-| Clock insertion, `clk` | measured | 280 to 428 ps at SS (147 ps spread) | r29, `scripts/clock_report.tcl` |
-| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | **60.74 ps at 1 of 14,863 clock pins** (open); port skew 25.4 ps at SS, within 5% of the period | r29b sign-off `clocks` |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r29b sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r29b sign-off |
-| Faults of release 1.0 caught | each | 2 of 2 (`test=reg_reset`, `test=early_close`) | r29b sign-off `faults` |
-| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r29b sign-off |
+| Throughput, sustained workload | at least 980 rows per kcycle | 986 (40 chunks) | r31b sign-off (bench `test=workload`) |
+| Staging read latency at the pins, bench | at most 7 cycles | 5, every bank | r31b sign-off (bench `test=read_latency`) |
+| Staging read path, timed, farthest bank | at most 7 cycles | 5 cycles in every bank, worst stage +172.7 ps at SS in bank 6 (estimate) | r31, `scripts/read_path.tcl` |
+| Setup at SS, 5% OCV, extracted | 0 ps | +15.2 ps WNS, 0 TNS (estimate) | r31b sign-off |
+| Hold at SS, TT and FF | 0 ps | +2.3 ps at SS, +5.4 ps at TT, +3.1 ps at FF (estimate) | r31b sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 317.7 ps of 320 ps at SS, worst load 14.4 of 23.0 fF | r31b sign-off |
+| SLVT share | at most 28% of cells | 1.21% (955 of 79,167) | r31, `scripts/vt_share.py` |
+| Static IR drop per rail | at most 3% | 1.62% VDD, 2.44% VSS (estimate) | r31b sign-off |
+| Power, sustained workload | measured | 125.4 mW, 88.3 mW of it in the macros (estimate) | r31b sign-off |
+| Macros legal with halos, pin-facing side | legal | 16 placed as planned, 2 um halos | r31b sign-off `macros`, `scripts/check_floorplan.py` |
+| Reserved M7 tracks | nothing of the block | 796 tracks, 0 of 27,600 M7 shapes on them; 796 of 796 free in the abstract | r31, `scripts/m7_reserved.py` |
+| Utilization, frozen outline | 46% | 46.3%, core 148.50 x 237.60 um | r31, `scripts/check_floorplan.py` |
+| Die area | at most 36,971 um2 | 36,970 um2 | r31b sign-off |
+| Cells | 100,000 limit | 68,771 at synthesis (sign-off count), 79,167 placed | r31b sign-off |
+| Scan chains | at most 1,000 flops each | 24 chains, 23 on `clk` (640 or 641 flops), 1 on `reg_clk` (136); shift simulation passes every chain | r29 (r31's placement), `scripts/check_floorplan.py`; r31, `scripts/scan_shift.sh` |
+| Clock insertion, `clk` | measured | 281 to 457 ps at SS (176 ps spread) | r31, `scripts/clock_report.tcl` |
+| Clock-pin slew at TT, port skew | 60 ps, 30 ps or 5% | 36.5 ps; port skew 24.5 ps at SS, within 5% of the period | r31b sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r31b sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r31b sign-off |
+| Faults of release 1.0 caught | each | 2 of 2 (`test=reg_reset`, `test=early_close`) | r31b sign-off `faults` |
+| DRC, LVS, antennas | clean | no judged DRC marker; LVS by trace clean; no antenna rules in the kit | r31b sign-off |
 
 ## Status
 
-Release 1.0 is commit a6328ab (run r27, record R10). It has two RTL faults
-and two constraints weaker than stated, all four mended on main:
+Release 1.1 is commit 33ae31e, the signed-off commit. Run r31c is `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone at that commit: SIGNOFF
+PASS under the release bars, 31 checks passed (frozen, antenna and levels
+not applicable), with every own check passing (record R12). Its stages up
+to routing are run r29's, matched by their stamps (see Open). Commits after
+33ae31e change only documents, records and the run table; their figures are
+those of runs r31, r31b and r31c.
+
+Release 1.0 was commit a6328ab (run r27, record R10), and stays buildable
+from that commit. It had two RTL faults and two constraints weaker than
+stated, all four mended in release 1.1:
 
 - Register port. Its sequencer and register file took only the late stage
   of the register reset synchronizer, so it still took and acknowledged
@@ -73,23 +81,18 @@ and two constraints weaker than stated, all four mended on main:
   (55 ps), in both modes.
 
 The sign-off configuration holds each release 1.0 unit as a fault that the
-new runs must catch. Run r29 (record R11) is `make signoff` of commit
-e53f080 in a clean clone. It built every stage and the views, and stopped in
-the views' own check, which refused the new combinational arc from
-`reg_rst_n` to `reg_ack`; the check was mended (commit 1a10274), r29's
-models committed (74e4f31) and `make signoff` run again in the clone, which
-rebuilt nothing but the views (equal to the committed ones) and passed every
-own check. Its sign-off step was then run on its own as run r29b (`signoff run
---record`, about 40 minutes at 10 jobs): SIGNOFF FAIL, 28 passed, failed
-slack and clocks. Hold at FF misses by 3.0 ps on two inputs of the staging
-read port, and one clock pin is 0.74 ps over the 60 ps slew limit at TT.
-Both now stand in `signoff/pending`; no sign-off run has been made with
-those rows yet.
-
-What is signed off: release 1.0, commit a6328ab, remains the signed-off
-commit. Main is not signed off: it carries the four mends above and misses
-the two sign-off items of run r29b, and no `make signoff` of one commit has
-yet run from end to end without a stop.
+runs must catch; both are caught. Run r29 (record R11) laid out the mended
+design; its sign-off run r29b failed hold at FF by 3.0 ps on two staging
+read port inputs and one clock-pin slew by 0.74 ps. The ECO stage had read
+the constraints before the extraction, so it counted the port budgets from
+another register than sign-off does, and one register lay 62 um from its
+leaf clock buffer. Commit c8ae477 mends the ECO stage (record R12): it reads
+the constraints after the extraction and gives each register clock pin over
+45 ps of slew a clock buffer of its own. Run r31 is r29's routed design
+with that ECO stage and every stage after it. No metal-only ECO or patch
+was made on the release 1.0 database, so none stays in the tree for it:
+the new layout was built from synthesis on the mended RTL in run r29 and
+finished by run r31's ECO stage.
 
 Closed:
 
@@ -102,34 +105,41 @@ Closed:
 - The four mends above, each with its test; the documents state the row
   rate, row bound, workload (40 chunks), status register and reset rules as
   the design has them.
-- The checks that r29b passed: all twelve testbench runs on the RTL and,
-  in `gatesim`, on the synthesized and final netlists; coverage 99.8% of
-  lines and 99.7% of branches; mutants 27 of 30 and 17 of 20 in control
-  (`tb/mutants.rst`); both release 1.0 faults caught; equivalence;
-  crossings; setup in both modes at SS, TT and FF (+16.4 ps at SS); hold at
-  SS and TT; slew and capacitance; routing, DRC, LVS by trace; grid and
-  static drop (1.62% VDD, 2.44% VSS against 3%); port skew; power
-  125.4 mW; the frozen die area; the committed views. `runs/signoff.csv`
-  holds r29b's figures.
-- Every own check of `make signoff` on r29 (reset four-state simulation of
-  the RTL and the final netlist, scan shift through 24 chains, read path,
-  SLVT share, clock report, reserved M7 tracks, floorplan and scan targets,
-  view comparison with the combinational arc, and abstract check).
-- The hand-off views of r29 in `views/` (the LEF abstract equal to r25's,
+- Release 1.1 (commit 33ae31e): `make signoff` under `--release` in a
+  clean clone, run r31c, to SIGNOFF PASS with 31 checks passed and every own
+  check passing (record R12).
+- Sign-off run r31b, SIGNOFF PASS with 30 checks passed: all twelve
+  testbench runs on the RTL and, in `gatesim`, on the synthesized and final
+  netlists; coverage; mutants (`tb/mutants.rst`); both release 1.0 faults
+  caught; equivalence; crossings; setup and hold in both modes at SS, TT
+  and FF; slew and capacitance; clock-pin slew and port skew; routing, DRC,
+  LVS by trace; grid and static drop; power; the frozen die area; the
+  committed views. `runs/signoff.csv` holds r31b's figures.
+- Every own check of run r31 (reset four-state simulation of the RTL and the
+  final netlist, scan shift through 24 chains, read path, SLVT share, clock
+  report, reserved M7 tracks, floorplan and scan targets, view comparison
+  with the combinational arc, and abstract check).
+- The hand-off views of r31 in `views/` (the LEF abstract equal to r25's,
   Liberty at SS, TT and FF with the arc from `reg_rst_n` to `reg_ack`) and
-  the pin order generated from r29.
+  the pin order generated from r31.
 
 Open:
 
-- Sign-off of main: hold at FF is -3.0 ps on `stg_rd_addr[5]` and `[4]`
-  to the staging read port's input registers in both modes. The ECO stage
-  held them at +5.0 ps or more on its own timing before its whole-block
-  route, which left about 8 ps less. The fix is a hold round on the
-  routed and extracted database after that route, in the ECO stage.
-- Sign-off of main: the clock-pin slew at TT is 60.74 ps at one pin
-  (`u_ingress_aligner.read_word[229]`) against 60 ps; not yet diagnosed.
-- One `make signoff` of one commit from a clean checkout, end to end, under
-  `--release`, once the two items above are mended (then a new release).
+- The stages up to routing of r31 were not run again from an empty build
+  folder: they are run r29's (a clean clone of commit e53f080, whose stage
+  inputs equal c8ae477's byte for byte), and `make` reran the ECO stage and
+  every stage after it. The flow repeats exactly at its pinned thread
+  counts (CI run r30 gave r29's placement byte for byte), but no run from
+  an empty build folder has been made of the released commit.
+- The routing stage reads the constraints before it has parasitics, as the
+  ECO stage did, so its repair at global route counts the port paths from a
+  register chosen without wires. The ECO stage judges them again on the
+  extraction. The routing stage is to be mended at the next run that routes
+  the block again.
+- The tree builder hung `u_ingress_aligner.read_word[229]` on a leaf 62 um
+  away; the ECO's clock buffer makes it the latest register of `clk`
+  (426.5 ps at SS in sign-off, the model's latest insertion 427.2 ps against
+  399.0 ps in r29). The cause, the tree builder's clustering, is not mended.
 - `reg_ack` falls asynchronously with `reg_rst_n`, so a controller that
   samples it on `reg_clk` can see a shortened pulse or a metastable value at
   the edge after the fall; the interface specification makes it void from
@@ -137,11 +147,11 @@ Open:
 - The timing models are written from the functional constraints and hold no
   arc for `scan_en` or `test_mode`; the chip must time `scan_en` in shift
   with the block's netlist and parasitics (integration notes, section 7).
-- The wire values fitted to extraction read long nets low: r29's extraction
-  read setup -39.8 ps where its global-route repair had left +10.1 ps, and
-  the ECO's 628 swaps to SLVT make up the difference.
-- Clock tree: 280 to 428 ps of insertion at SS on `clk` (147 ps spread);
-  the tree took 3,968 hold delay cells and the ECO 164 more.
+- The wire values fitted to extraction read long nets low: the extraction
+  read setup -39.8 ps where the global-route repair had left +10.1 ps, and
+  the ECO's 645 swaps to SLVT make up the difference.
+- Clock tree: 281 to 457 ps of insertion at SS on `clk` (176 ps spread);
+  the tree took 3,968 hold delay cells and the ECO 179 more.
 - `duplicates` finds the gated-branch matching loop of `flow/cts.tcl`
   repeated from the macro clock matching.
 - The cell count is 68,787 at synthesis against the 50,000 first planned;
@@ -170,11 +180,10 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply fails it), `scripts/check_floorplan.py` (utilization,
 keep-outs, pin sides, macro orientation and pin-facing side, routing
 layers, reserved M7 tracks, scan chains) and `signoff run --early` on the
-placed database. In a clean clone of commit 74e4f31 with an empty HOME,
-`.ci/run` passed in 36 minutes at 4 threads, beside run r29b (run r30 in
-`runs/table.csv`); its synthesized netlist and placement database equal
-run r29's byte for byte. Later commits change only documents, records, the
-pending list and `runs/signoff.csv`.
+placed database. In a clean clone of commit 33ae31e with an empty HOME,
+`.ci/run` passed in 29 minutes at 4 threads, beside the release run r31c
+(run r32 in `runs/table.csv`); its placement database equals run r29's byte
+for byte.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`,
 `extract` (OpenRCX with the kit's rules, one SPEF a corner), `eco` (SLVT
@@ -195,8 +204,9 @@ threads and routing and the ECO stage at 14, since their results depend on
 the count. The figures in this file come from runs at 8 threads for the
 other stages. From a clean checkout, the stages of `make signoff` up to the
 views took about 3 h in run r29 (routing 66 min and the ECO 64 min at 14
-threads, with about 37 GB of memory in detailed routing), and the sign-off
-run and own checks add about 40 min (record R11).
+threads, with about 37 GB of memory in detailed routing); the ECO stage of
+run r31 took 62 min. The sign-off run at 10 jobs takes about 34 min and the
+own checks about 9 (run r31c).
 
 ## Repository
 
