@@ -153,11 +153,39 @@ Run r32 is ``.ci/run`` in a clean clone of commit 33ae31e with an empty HOME
 at 4 threads, beside run r31c. It passed in 1,725 s. Its placement database
 equals r29's byte for byte.
 
-7 What this leaves
+7 Release run r33
+=================
+
+Run r33 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10
+VIEWS_RUN=r33`` in a clean clone of commit 33ae31e with an empty build
+folder, at 8 threads (placement pinned to 4, routing and the ECO stage to
+14), from synthesis to the own checks, in 2 h 53 min:
+
+==========================  ======  ==========================================
+Stage                       Time    Against runs r29 and r31
+==========================  ======  ==========================================
+Synthesis to clock tree     30 min  netlist and databases equal byte for byte
+Routing                     49 min  ``6_route.odb`` equal
+ECO with whole-block route  45 min  ``6_eco.odb`` equal; the same ECO summary
+Finish, extraction, views   13 min  ``final.odb``, netlist, LEF and Liberty
+                                    equal; GDS and SPEF equal but for their
+                                    date stamps
+Sign-off run, 10 jobs       27 min  SIGNOFF PASS, 31 passed; figures equal
+Own checks                  8 min   "own checks: PASS"
+==========================  ======  ==========================================
+
+It ends::
+
+    SIGNOFF PASS flumendosa: 31 passed; not applicable: frozen, antenna,
+    levels
+
+and ``make`` with status 0; the clone stayed clean. The GDS was compared
+record by record, leaving out the dates of its library and structure
+headers (17,176,244 records, all equal). Run r33 is the release run of
+release 1.1.
+
+8 What this leaves
 ==================
 
-The stages up to routing of release 1.1 are run r29's, reused because their
-stamps matched; no run of commit 33ae31e has yet started from an empty build
-folder. The routing stage still reads the constraints before it has
-parasitics, and the far register's cause at the tree builder is not mended
-(section 2).
+The routing stage still reads the constraints before it has parasitics, and
+the far register's cause at the tree builder is not mended (section 2).

@@ -49,3 +49,4 @@ r31,c8ae477,ECO whole-block reroute (flow timing before the route; stages to rou
 r31b,9d18e42,sign-off of r31 (SIGNOFF PASS; --record),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
 r31c,33ae31e,release: make signoff with --release in the clone of r31 (SIGNOFF PASS; no stage rebuilt),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
 r32,33ae31e,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r12_hold_reference_clock_slew.rst
+r33,33ae31e,release: make signoff with --release from an empty build folder (SIGNOFF PASS; every database equal to r31's),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst

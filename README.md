@@ -21,8 +21,8 @@ clock buffers are left grey.
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it: run r31, the routed design
 of run r29 (commit e53f080) with the ECO stage of commit c8ae477 and the
-stages after it (record R12), its sign-off run r31b and the release run
-r31c. Figures that rest on the abstract register-file models are estimates.
+stages after it (record R12), its sign-off run r31b and the release runs
+r31c and r33 (r33 from an empty build folder, equal to r31). Figures that rest on the abstract register-file models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -50,13 +50,15 @@ r31c. Figures that rest on the abstract register-file models are estimates.
 
 ## Status
 
-Release 1.1 is commit 33ae31e, the signed-off commit. Run r31c is `make
-signoff SIGNOFF_FLAGS=--release` in a clean clone at that commit: SIGNOFF
-PASS under the release bars, 31 checks passed (frozen, antenna and levels
-not applicable), with every own check passing (record R12). Its stages up
-to routing are run r29's, matched by their stamps (see Open). Commits after
-33ae31e change only documents, records and the run table; their figures are
-those of runs r31, r31b and r31c.
+Release 1.1 is commit 33ae31e, the signed-off commit. Run r33 is `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit with an
+empty build folder, from synthesis to the sign-off run: SIGNOFF PASS under
+the release bars, 31 checks passed (frozen, antenna and levels not
+applicable), with every own check passing (record R12). Its databases,
+netlists and views equal run r31's byte for byte (the GDS and SPEF but for
+their date stamps), so the figures below, which name r31, r31b and r31c,
+are r33's too. Commits after 33ae31e change only documents, records and the
+run table.
 
 Release 1.0 was commit a6328ab (run r27, record R10), and stays buildable
 from that commit. It had two RTL faults and two constraints weaker than
@@ -105,9 +107,10 @@ Closed:
 - The four mends above, each with its test; the documents state the row
   rate, row bound, workload (40 chunks), status register and reset rules as
   the design has them.
-- Release 1.1 (commit 33ae31e): `make signoff` under `--release` in a
-  clean clone, run r31c, to SIGNOFF PASS with 31 checks passed and every own
-  check passing (record R12).
+- Release 1.1 (commit 33ae31e): one `make signoff` from a clean checkout
+  with an empty build folder, run r33, to SIGNOFF PASS under `--release`
+  with 31 checks passed and every own check passing; before it, run r31c
+  gave the same on r31's build (record R12).
 - Sign-off run r31b, SIGNOFF PASS with 30 checks passed: all twelve
   testbench runs on the RTL and, in `gatesim`, on the synthesized and final
   netlists; coverage; mutants (`tb/mutants.rst`); both release 1.0 faults
@@ -125,12 +128,6 @@ Closed:
 
 Open:
 
-- The stages up to routing of r31 were not run again from an empty build
-  folder: they are run r29's (a clean clone of commit e53f080, whose stage
-  inputs equal c8ae477's byte for byte), and `make` reran the ECO stage and
-  every stage after it. The flow repeats exactly at its pinned thread
-  counts (CI run r30 gave r29's placement byte for byte), but no run from
-  an empty build folder has been made of the released commit.
 - The routing stage reads the constraints before it has parasitics, as the
   ECO stage did, so its repair at global route counts the port paths from a
   register chosen without wires. The ECO stage judges them again on the
@@ -205,8 +202,11 @@ the count. The figures in this file come from runs at 8 threads for the
 other stages. From a clean checkout, the stages of `make signoff` up to the
 views took about 3 h in run r29 (routing 66 min and the ECO 64 min at 14
 threads, with about 37 GB of memory in detailed routing); the ECO stage of
-run r31 took 62 min. The sign-off run at 10 jobs takes about 34 min and the
-own checks about 9 (run r31c).
+run r31 took 62 min. The sign-off run at 10 jobs takes about 30 to 34 min and the
+own checks about 9 (runs r31c and r33). Run r33 took 2 h 53 min from an
+empty build folder (synthesis to the clock tree 30 min, routing 49 min, the
+ECO stage 45 min, finish and views 13 min, sign-off 27 min, own checks
+8 min), beside CI run r32 for its first half hour.
 
 ## Repository
 
