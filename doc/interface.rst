@@ -224,7 +224,7 @@ and ``COUNTER_CLEAR`` reads 0. Every other address reads 0, ignores writes and
 is acknowledged like a register of the ``reg`` domain.
 
 Rows held are rows published and not yet released (0 to 128).
-``STATUS[7:0]`` counts a publish one ``clk`` cycle and a release two ``clk``
+``STATUS[7:0]`` counts a publish one ``clk`` cycle and a release three ``clk``
 cycles after it. ``STATUS[8]`` shows a chunk open at the ingress port. It is
 set at the edge at which the first beat of a packet with ``ing_chunk_start``
 is taken and cleared at the edge at which the last beat of the chunk's final

@@ -812,7 +812,7 @@ synthesis run. The current figure is given in the README's results table.
 The testbench checks the cycle of every row against the bound below. For each
 row r written to the ring,
 
-    write(r) <= max(arrive(r) + 24, write(r-1) + gap(r))
+    write(r) <= max(arrive(r) + 24, write(r-1) + gap(r)) + spent(r)
 
 where write(r) is the cycle in which ``stg_written`` first counts row r, and
 arrive(r) is the cycle in which the ingress beat that holds the last halfword
@@ -820,10 +820,11 @@ of the row's token was accepted. For fill rows arrive(r) is the cycle of the
 beat that ends the chunk, and rows of one zero run share it. For row 127,
 arrive(r) is the later of its token's beat and the beat that ends the chunk.
 gap(r) is 2 if the row's token is longer than 32 halfwords or the row has more
-than ``LANES`` nonzeros, and 1 otherwise, plus the cycles of section 3.3 spent
-between row r-1 and row r on tokens that give no row, and for row 127 on the
-close by an early chunk start. A row that waits for a full ring is bounded by
-the larger of this bound and the release that frees its slot + 24.
+than ``LANES`` nonzeros, and 1 otherwise. spent(r) is the number of cycles of
+section 3.3 spent between row r-1 and row r on tokens that give no row, and for
+row 127 on the close by an early chunk start. A row that waits for a full ring
+is bounded by the larger of this bound and the release that frees its slot +
+24 + spent(r).
 
 The figure 24 is ROW_LATENCY, the row write latency that the testbench uses.
 About half of it is taken in well-formed traffic. A token transferred to the
@@ -832,9 +833,9 @@ E+3, and the staging banks publish a row two cycles after it reaches them. The
 rest is the aligner's input register, segment buffer, read register, beat ring
 and output register. The largest latency that the testbench measured, from the
 accepted beat to the published row, over the rows written later than
-write(r-1) + gap(r), is given in the table below. Other rows wait behind the
-row before them, in the workload for up to about 290 cycles. The workload
-figure is reported as ``bench_row_latency_cycles``.
+write(r-1) + gap(r) + spent(r), is given in the table below. Other rows wait
+behind the row before them, in the workload for up to about 290 cycles. The
+workload figure is reported as ``bench_row_latency_cycles``.
 
 ====================================  ==========
 Traffic                               Latency

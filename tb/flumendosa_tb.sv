@@ -349,6 +349,7 @@ module flumendosa_tb;
     logic [511:0] data;
     int           beat;
     int           gap;
+    int           spent;
   } row_t;
 
   row_t expected_rows[$];
@@ -385,7 +386,8 @@ module flumendosa_tb;
     end
     row.data = data;
     row.beat = beat;
-    row.gap  = gap + model_rowless;
+    row.gap   = gap;
+    row.spent = model_rowless;
     expected_rows.push_back(row);
     model_rows++;
     model_rowless = 0;
@@ -398,7 +400,7 @@ module flumendosa_tb;
     if (expected_rows[model_base + CHUNK_ROWS - 1].beat < beat)
       expected_rows[model_base + CHUNK_ROWS - 1].beat = beat;
     if (model_rowless > 0) begin
-      expected_rows[model_base + CHUNK_ROWS - 1].gap += model_rowless;
+      expected_rows[model_base + CHUNK_ROWS - 1].spent += model_rowless;
       model_rowless = 0;
     end
     chunk_flags.push_back(model_error);
@@ -761,16 +763,17 @@ module flumendosa_tb;
       latency = cycle - arrive;
       bound   = arrive + ROW_LATENCY;
       if (n > 0 && write_cycle[n - 1] + row.gap > bound) bound = write_cycle[n - 1] + row.gap;
+      bound  += row.spent;
       // A row whose slot was released late waited for the ring, where the bound does not hold
       slot_free = (n < CHUNK_ROWS) ||
-                  (released > n - CHUNK_ROWS && release_cycle[n - CHUNK_ROWS] <= bound - ROW_LATENCY);
+                  (released > n - CHUNK_ROWS && release_cycle[n - CHUNK_ROWS] + ROW_LATENCY + row.spent <= bound);
       if (slot_free) begin
         bound_rows++;
-        if ((n == 0 || cycle > write_cycle[n - 1] + row.gap) && latency > bound_worst_latency)
+        if ((n == 0 || cycle > write_cycle[n - 1] + row.gap + row.spent) && latency > bound_worst_latency)
           bound_worst_latency = latency;
         if (cycle > bound)
-          fail($sformatf("row %0d written in cycle %0d, bound %0d (beat accepted %0d, previous row %0d, gap %0d)",
-                         n, cycle, bound, arrive, (n > 0) ? write_cycle[n - 1] : -1, row.gap));
+          fail($sformatf("row %0d written in cycle %0d, bound %0d (beat accepted %0d, previous row %0d, gap %0d, spent %0d)",
+                         n, cycle, bound, arrive, (n > 0) ? write_cycle[n - 1] : -1, row.gap, row.spent));
       end else begin
         stalled_rows++;
         if (released > n - CHUNK_ROWS && cycle - release_cycle[n - CHUNK_ROWS] > stalled_worst_latency)
