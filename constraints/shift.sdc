@@ -19,12 +19,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is left free, so its rise and fall at every scan flop's SE pin
-# are timed against the shift clocks like the chain pins.
-
-# test_mode is held at 1 by the chip through the whole of test, so every
-# clock gate's test enable stays high and scan_en reaches no gate enable.
-set_case_analysis 1 [get_ports test_mode]
+# scan_en and test_mode are left free and carry the port budget below. The
+# chip holds test_mode at 1 through the whole of test, but held at 1 here it
+# would hold every clock gate's test enable high, and OpenSTA then passes no
+# clock through the gate, which leaves every register behind it untimed.
+# Free, the clock reaches every register, and scan_en is timed at every scan
+# flop's SE pin and at every clock gate's test enable, like the chain pins.
 
 # ----------------------------------------------------------------------------
 # Variation

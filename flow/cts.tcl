@@ -835,12 +835,13 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Shift paths are hold checked with scan_en high. Setup there is met at the
-# shift clock, so only hold is repaired.
+# Shift paths are hold checked with scan_en free, as in the shift mode, so
+# that the scan inputs' checks of both values of SE apply. Held at 1 it would
+# hold every clock gate's test enable high, and OpenSTA passes no clock
+# through such a gate. Setup there is met at the shift clock, so only hold is
+# repaired.
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -306,11 +306,9 @@ proc add_hold_cells {mode} {
 set hold_refused [dict create]
 add_hold_cells func
 
-# Shift paths, as in routing
+# Shift paths, with scan_en free as in routing
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_en]
 add_hold_cells shift
-unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 summary "repaired"
 

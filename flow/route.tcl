@@ -63,11 +63,9 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Shift paths, hold only, as after the tree
+# Shift paths, hold only, with scan_en free as after the tree
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

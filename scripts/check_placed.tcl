@@ -47,36 +47,36 @@ if {[catch {read_sdc $sdc} message]} {
 # on the first stage of a reset synchronizer (reg_rst_n on reg_ack too):
 # set_max_delay bounds them, and check_setup still lists them, so exactly
 # those items are allowed.
-# In shift mode OpenSTA passes no edge through a clock gate whose test
-# enable is held at 1 and lists every gated register as unclocked, so
-# shift is only read here; the sign-off early run judges it.
 set allowed {rst_n reg_rst_n u_*reset*.sync_n?0?$_DFF_P_/D}
-if {$mode eq "func"} {
-  set log $build/check_setup_$mode.txt
-  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
-    -no_clock -loops -generated_clocks -multiple_clock > $log
-  set handle [open $log]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set listed 0
-  foreach line $lines {
-    if {![regexp {^  (\S+)$} $line -> item]} {
-      continue
+set log $build/check_setup_$mode.txt
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
+  -no_clock -loops -generated_clocks -multiple_clock > $log
+set handle [open $log]
+set lines [split [read $handle] "\n"]
+close $handle
+set listed 0
+foreach line $lines {
+  if {![regexp {^  (\S+)$} $line -> item]} {
+    continue
+  }
+  set known 0
+  foreach pattern $allowed {
+    if {[string match $pattern $item]} {
+      set known 1
     }
-    set known 0
-    foreach pattern $allowed {
-      if {[string match $pattern $item]} {
-        set known 1
-      }
-    }
-    if {!$known} {
+  }
+  if {!$known} {
+    incr listed
+    if {$listed <= 20} {
       miss "constrained:$mode: $item"
-      incr listed
     }
   }
-  if {$listed == 0} {
-    puts "PASS constrained:$mode"
-  }
+}
+if {$listed > 20} {
+  miss "constrained:$mode: $listed items in all, listed in $log"
+}
+if {$listed == 0} {
+  puts "PASS constrained:$mode"
 }
 
 # ============================================================================
