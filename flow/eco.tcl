@@ -126,6 +126,62 @@ puts $handle [format "%-10s %d clock buffers" "clock" $clock_buffers]
 close $handle
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Placement buffers the input ports under the functional constraints, and
+# buffer_ports leaves a port whose net the case analysis holds constant on
+# its own driver: test_mode, which reaches the clock gates' test enable
+# through one OR gate. The shift mode times test_mode, so each input port
+# whose net meets a cell other than a buffer gets a buffer at its pin, as
+# the other ports have. Delay cells count as buffers.
+set port_buffer_cell [lindex $buffer_cell 0]
+
+# Input ports whose net meets logic, with the load pins
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![string match {BUF*} [$master getName]] &&
+          ![string match {HB*} [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      lappend found $bterm $loads
+    }
+  }
+  return $found
+}
+
+set port_buffers 0
+foreach {bterm loads} [unbuffered_ports] {
+  set box [$bterm getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  insert_buffer -load_pins $loads -buffer_cell $port_buffer_cell \
+    -buffer_name eco_port -net_name eco_port_net -location [list $x $y]
+  puts "eco: port buffer on [$bterm getName], [llength $loads] loads"
+  incr port_buffers
+}
+# A port still meeting logic fails the stage
+set left [unbuffered_ports]
+if {[llength $left] > 0} {
+  error "eco: port [[lindex $left 0] getName] still meets logic after its buffer"
+}
+set handle [open $build/eco_summary.txt a]
+puts $handle [format "%-10s %d port buffers" "ports" $port_buffers]
+close $handle
+
+# ============================================================================
 # Setup repair
 # ============================================================================
 
