@@ -28,12 +28,16 @@ chunk close, with ``scan_en`` timed in scan shift and the register files'
 checks derated, in a clean clone of commit e53f080, finished from commit
 74e4f31. Run r31 is r29's routed design with the ECO stage of commit
 c8ae477, which reads the constraints after the extraction and gives one far
-register a clock buffer of its own; it gives SIGNOFF PASS. Its timing
-models are committed with the block, its abstract equals r25's, and the pin
+register a clock buffer of its own; it gives SIGNOFF PASS, and the pin
 order is generated from it. Its stages up to routing are r29's, so r29's
-figures of those stages (scan chains among them) are r31's too. The open
-items are listed in the README. Figures of earlier runs that are not yet
-restated for run r31 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
+figures of those stages (scan chains among them) are r31's too. Run r34
+laid the block out again at commit c497584, whose shift constraints time
+every register, and its databases equal r31's. Run r36 is r34's routed
+design with the ECO stage of commit 79d392c, which buffers ``test_mode`` at
+its port; it gives SIGNOFF PASS. Its timing models are committed with the
+block, its abstract equals r25's, and it keeps r31's pins. The open items
+are listed in the README. Figures of earlier runs that are not yet restated
+for run r36 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========
@@ -198,15 +202,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r31 states them
+the registers, as the timing model of run r36 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        288.9 to 427.2 ps   219.7 to 324.8 ps   178.6 to 265.4 ps
-``reg_clk``    61.8 to 70.1 ps     46.4 to 52.8 ps     37.8 to 43.4 ps
+``clk``        289.6 to 425.6 ps   222.3 to 323.5 ps   180.9 to 264.4 ps
+``reg_clk``    61.7 to 70.0 ps     46.4 to 52.8 ps     37.8 to 43.4 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -314,6 +318,13 @@ high and ``scan_en`` reaches no gate enable. A change of ``scan_en``, between
 shift and capture as in any other cycle, must reach the block's pin no earlier
 than the shift clock edge and within 45% of the period after it.
 
+The shift constraints do not hold ``test_mode`` at 1, because the timer
+passes no clock through a clock gate whose test enable is held at 1, and
+every register behind a gate would be left untimed. Both test pins are
+timed free instead, so every register is clocked in both modes. Apart from
+the first stages of the four reset synchronizers, which only
+``set_max_delay`` bounds, neither mode has an unconstrained endpoint.
+
 The test pins and resets are timed by mode as given in the table below. A
 budget counts from the mean clock arrival at the block's registers, as in
 section 4.3, and the resets are bounded from the pin by ``set_max_delay``
@@ -323,8 +334,11 @@ with no hold check.
 Pins                ``func``                   ``shift``
 ==================  =========================  ================================
 ``scan_en``         held at 0                  45% of ``clk`` and of
-                                               ``reg_clk``, at every scan flop
-``test_mode``       held at 0                  held at 1
+                                               ``reg_clk``, at every scan
+                                               flop's SE pin and every clock
+                                               gate's test enable
+``test_mode``       held at 0                  45% of ``clk``, at every clock
+                                               gate's test enable
 ``scan_in[22:0]``   45% of ``clk``             45% of ``clk``
 ``scan_out[22:0]``  45% of ``clk``             45% of ``clk``
 ``scan_in[23]``     45% of ``reg_clk``         45% of ``reg_clk``
@@ -340,10 +354,10 @@ setup and a hold arc and ``scan_out`` a clock-to-output arc, each against
 the clock of its chain. ``rst_n`` and ``reg_rst_n`` have a setup arc against
 ``clk`` and against ``reg_clk``, from their bound to the synchronizers, and no
 hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
-chip must therefore time ``scan_en`` in the shift mode with the block's
+chip must therefore time both in the shift mode with the block's
 netlist, parasitics and shift constraints (section 9.1), and not with the
-models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.3 ps
-at SS at the pin's own load in run r31's model).
+models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.7 ps
+at SS at the pin's own load in run r36's model).
 
 8 Power
 =======
@@ -484,24 +498,24 @@ tolerance, by up to 110 ps on an input's setup, 120 ps on its hold and
 Two differences remain that the model cannot hold, and the check reports
 them as figures without failing. At the constraints' load of 10 fF the
 model's latest output delay was up to 3.3 ps earlier than the block's at SS
-in run r31, because its table extends the load at the driving cell alone and
+in run r36, because its table extends the load at the driving cell alone and
 leaves out the wire behind it. The model has one clock-to-output figure, the
-latest, and the block's earliest output delay was up to 27.7 ps earlier than
-it at SS and 14.4 ps at FF. A neighbour's input timed against the model is
-therefore optimistic by up to 3.3 ps in setup and 27.7 ps in hold (4.4 ps
+latest, and the block's earliest output delay was up to 27.6 ps earlier than
+it at SS and 14.3 ps at FF. A neighbour's input timed against the model is
+therefore optimistic by up to 3.3 ps in setup and 27.6 ps in hold (4.4 ps
 and 26.0 ps in run r11). The chip must leave these margins on paths from the block's
 outputs, or time them flat with the netlist and parasitics of section 9.1.
-The figures of run r31 are given in the table below.
+The figures of run r36 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r31)             SS           TT           FF
+Block less model (run r36)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
 ``reg_rst_n`` to ``reg_ack``           0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +3.29 ps     +2.73 ps     +2.60 ps
-Output delay at 10 fF, earliest        -27.71 ps    -19.03 ps    -14.39 ps
+Output delay at 10 fF, latest          +3.29 ps     +2.74 ps     +2.60 ps
+Output delay at 10 fF, earliest        -27.62 ps    -18.93 ps    -14.33 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views

@@ -306,12 +306,15 @@ Clock          ``func``      ``shift``     Drives
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. In
 ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In
-``shift``, ``test_mode`` is held at 1 by case analysis, because the chip holds
-it high through the whole of test, and ``scan_en`` is timed at every scan
-flop with an input delay of 45% of the shift clock, against ``clk`` and
-``reg_clk``. The core clock follows from the port rate. 400 Gb/s on a
-512-bit bus needs 781 MHz, and 28% speedup for segment alignment gives
-1.0 GHz.
+``shift``, both are free with an input delay of 45% of the shift clock,
+``scan_en`` against ``clk`` and ``reg_clk`` and ``test_mode`` against
+``clk``. Every register is then clocked through its clock gate, and
+``scan_en`` is timed at every scan flop's SE pin and at every gate's test
+enable. The chip holds ``test_mode`` at 1 through the whole of test, but the
+constraints do not, because the timer passes no clock through a clock gate
+whose test enable is held at 1. The core clock follows from the port rate.
+400 Gb/s on a 512-bit bus needs 781 MHz, and 28% speedup for segment
+alignment gives 1.0 GHz.
 
 The clock gates carry function as well as power, because a gated register
 holds its data only while its gate is closed. With ``scan_en`` or
@@ -555,8 +558,8 @@ Ports             Edge       Input delay   Output delay  Left at SS      Consequ
 ``stg_``          east       500 ps        500 ps        about 440 ps    read pipeline starts and ends at the
                                                                          east edge
 ``reg_``          north      4.5 ns        4.5 ns        about 5.5 ns    register file near the north edge
-other north       north      45%           45%           55% of period   resets synchronized, ``scan_en`` timed
-                                                                         in shift, ``test_mode`` static
+other north       north      45%           45%           55% of period   resets synchronized, ``scan_en`` and
+                                                                         ``test_mode`` timed in shift
 ================  =========  ============  ============  ==============  =========================================
 
 The staging read pipeline has five stages: pin input registers at the east
@@ -586,7 +589,17 @@ route and +8.5 ps after it, in sign-off. The stage reads the constraints
 after the extraction, as sign-off does, since the port budgets count from the
 register nearest the mean clock arrival as timed when they are read. Before
 its repairs it gives each register clock pin over 45 ps of slew a clock
-buffer of its own (one pin in run r31, 62 um from its leaf buffer).
+buffer of its own (one pin in run r31, 62 um from its leaf buffer), and
+each input port whose net meets logic a buffer at its pin. Placement
+buffers the ports under the functional constraints, which hold
+``test_mode`` constant, so that port alone reaches the ECO stage without
+one.
+
+Every hold repair, after the clock tree, at global route and in the ECO
+stage, runs once in the functional mode and once more with ``scan_en`` free,
+as in scan shift. The second round applies the scan flops' checks for both
+values of SE, and with the test enable of the clock gates left free it
+reaches the registers behind them too.
 
 Crossings between ``reg_clk`` and ``clk`` are bounded by ``set_max_delay`` of
 one ``clk`` period in the functional mode and one shift period in scan shift,

@@ -265,16 +265,24 @@ set hold_cell     HB1xp67_ASAP7_75t_L
 set hold_rounds   4
 set setup_reserve 35
 
-# Endpoints under the margin at the fast corner, from the timer's own report
+# Endpoints under the margin at any corner, from the timer's own report,
+# each once with its least slack. Hold is signed at SS and TT as well as at
+# FF, and a chain path between two clock gates' branches can be shortest
+# against its skew at SS: on run r36 the route moved
+# stg_rd_data[230]/SI from +2.3 ps at SS to -0.7 ps.
 proc hold_ends {} {
-  sta::with_output_to_variable text {
-    report_checks -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $::hold_margin -format end
-  }
-  set ends {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin slack]} {
-      lappend ends $pin $slack
+  set ends [dict create]
+  foreach scene {SS TT FF} {
+    sta::with_output_to_variable text {
+      report_checks -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::hold_margin -format end
+    }
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin slack]} {
+        if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+          dict set ends $pin $slack
+        }
+      }
     }
   }
   return $ends
