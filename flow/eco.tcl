@@ -272,9 +272,9 @@ set setup_reserve 35
 # stg_rd_data[230]/SI from +2.3 ps at SS to -0.7 ps.
 proc hold_ends {} {
   set ends [dict create]
-  foreach scene {SS TT FF} {
+  foreach ::hold_scene {SS TT FF} {
     sta::with_output_to_variable text {
-      report_checks -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+      report_checks -path_delay min -scenes $::hold_scene -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::hold_margin -format end
     }
     foreach line [split $text \n] {
