@@ -32,12 +32,12 @@ register a clock buffer of its own; it gives SIGNOFF PASS, and the pin
 order is generated from it. Its stages up to routing are r29's, so r29's
 figures of those stages (scan chains among them) are r31's too. Run r34
 laid the block out again at commit c497584, whose shift constraints time
-every register, and its databases equal r31's. Run r36 is r34's routed
-design with the ECO stage of commit 79d392c, which buffers ``test_mode`` at
-its port; it gives SIGNOFF PASS. Its timing models are committed with the
-block, its abstract equals r25's, and it keeps r31's pins. The open items
-are listed in the README. Figures of earlier runs that are not yet restated
-for run r36 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
+every register, and its databases equal r31's. Run r38 is r34's routed
+design with the ECO stage of commit a1e8852, which buffers ``test_mode`` at
+its port and repairs hold at SS, TT and FF; it gives SIGNOFF PASS. Its
+timing models are committed with the block, its abstract equals r25's, and
+it keeps r31's pins. The open items are listed in the README. Figures of
+earlier runs that are not yet restated for run r38 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========
@@ -202,15 +202,15 @@ Clock          Pin              Period          Source
 =============  ===============  ==============  ==========================================
 
 The block's own clock trees add the insertion delays below, from the pin to
-the registers, as the timing model of run r36 states them
+the registers, as the timing model of run r38 states them
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin, rising
 edge, without derates).
 
 =============  ==================  ==================  ==================
 Clock          SS                  TT                  FF
 =============  ==================  ==================  ==================
-``clk``        289.6 to 425.6 ps   222.3 to 323.5 ps   180.9 to 264.4 ps
-``reg_clk``    61.7 to 70.0 ps     46.4 to 52.8 ps     37.8 to 43.4 ps
+``clk``        289.1 to 418.7 ps   219.5 to 317.4 ps   178.4 to 258.8 ps
+``reg_clk``    61.6 to 70.8 ps     46.2 to 53.6 ps     37.7 to 44.2 ps
 =============  ==================  ==================  ==================
 
 The port budgets of section 4.3 count from the mean clock arrival at the
@@ -356,8 +356,8 @@ the clock of its chain. ``rst_n`` and ``reg_rst_n`` have a setup arc against
 hold arc. ``scan_en`` and ``test_mode`` have a pin capacitance and no arc. The
 chip must therefore time both in the shift mode with the block's
 netlist, parasitics and shift constraints (section 9.1), and not with the
-models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (78.7 ps
-at SS at the pin's own load in run r36's model).
+models. ``reg_rst_n`` also has a combinational arc to ``reg_ack`` (82.2 ps
+at SS at the pin's own load in run r38's model).
 
 8 Power
 =======
@@ -498,24 +498,24 @@ tolerance, by up to 110 ps on an input's setup, 120 ps on its hold and
 Two differences remain that the model cannot hold, and the check reports
 them as figures without failing. At the constraints' load of 10 fF the
 model's latest output delay was up to 3.3 ps earlier than the block's at SS
-in run r36, because its table extends the load at the driving cell alone and
+in run r38, because its table extends the load at the driving cell alone and
 leaves out the wire behind it. The model has one clock-to-output figure, the
-latest, and the block's earliest output delay was up to 27.6 ps earlier than
+latest, and the block's earliest output delay was up to 27.7 ps earlier than
 it at SS and 14.3 ps at FF. A neighbour's input timed against the model is
-therefore optimistic by up to 3.3 ps in setup and 27.6 ps in hold (4.4 ps
+therefore optimistic by up to 3.3 ps in setup and 27.7 ps in hold (4.4 ps
 and 26.0 ps in run r11). The chip must leave these margins on paths from the block's
 outputs, or time them flat with the netlist and parasitics of section 9.1.
-The figures of run r36 are given in the table below.
+The figures of run r38 are given in the table below.
 
 =====================================  ===========  ===========  ===========
-Block less model (run r36)             SS           TT           FF
+Block less model (run r38)             SS           TT           FF
 =====================================  ===========  ===========  ===========
 Input setup, largest difference        0.00 ps      0.00 ps      0.00 ps
 Input hold, largest difference         0.00 ps      0.00 ps      0.00 ps
 Output delay at own load               0.00 ps      0.00 ps      0.00 ps
 ``reg_rst_n`` to ``reg_ack``           0.00 ps      0.00 ps      0.00 ps
-Output delay at 10 fF, latest          +3.29 ps     +2.74 ps     +2.60 ps
-Output delay at 10 fF, earliest        -27.62 ps    -18.93 ps    -14.33 ps
+Output delay at 10 fF, latest          +3.32 ps     +2.76 ps     +2.62 ps
+Output delay at 10 fF, earliest        -27.74 ps    -18.98 ps    -14.29 ps
 =====================================  ===========  ===========  ===========
 
 9.3 Checks of the views

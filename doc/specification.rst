@@ -583,7 +583,7 @@ capture register early in the tree. The ECO stage therefore times the
 extracted database and swaps the LVT cells of every path under 10 ps at SS
 to their SLVT twins, which have the same outline and pins (399 cells in run
 r23, whose SLVT share is then 0.88% against the limit of 28%), and finishes
-hold by delay cells at the endpoints under 5 ps at FF. The 10 ps cover the
+hold by delay cells at the endpoints under 5 ps at SS, TT or FF. The 10 ps cover the
 change that its whole-block route brings: run r23 read +16.4 ps before that
 route and +8.5 ps after it, in sign-off. The stage reads the constraints
 after the extraction, as sign-off does, since the port budgets count from the
