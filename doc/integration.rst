@@ -34,10 +34,12 @@ figures of those stages (scan chains among them) are r31's too. Run r34
 laid the block out again at commit c497584, whose shift constraints time
 every register, and its databases equal r31's. Run r38 is r34's routed
 design with the ECO stage of commit a1e8852, which buffers ``test_mode`` at
-its port and repairs hold at SS, TT and FF; it gives SIGNOFF PASS. Its
-timing models are committed with the block, its abstract equals r25's, and
-it keeps r31's pins. The open items are listed in the README. Figures of
-earlier runs that are not yet restated for run r38 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
+its port and repairs hold at SS, TT and FF. Run r39 is r38 with the finish
+stage of commit ba7531a, which makes the drivers of the clock gates' test
+enable SLVT; it gives SIGNOFF PASS. Its timing models equal r38's and are
+committed with the block, its abstract equals r25's, and it keeps r31's
+pins. The open items are listed in the README. Figures of earlier runs that
+are not yet restated for runs r38 and r39 keep their run's name. Figures that rest on the register files' typical-only views are estimates.
 
 2 Pin order
 ===========

@@ -188,7 +188,35 @@ Test enable of the 77 gates  +4,544.4 / +168.4 ps +4,867.4 / +76.1 ps
 The mode has 4 unconstrained endpoints, the first stages of the four reset
 synchronizers.
 
-6 Sign-off run r38b and release run r38c
+6 Test enable slew, runs r38b and r39
+=====================================
+
+Sign-off run r38b (``signoff run --record -j 10`` at commit 2e6b517) passed
+``slack`` (36 of 36 items) and failed one electrical item in both modes,
+and was stopped after it::
+
+    fail slew/func/SS: 2 pins over; worst u_ingress_aligner.u_read_gate.u_icg/SE
+    0.3205 ns (at most 0.32), u_ingress_aligner.u_in_gate.u_icg/SE 0.3204 ns
+
+The same pin read 317.7 ps in r31b. The test enable reaches the 77 gates
+through four leaf buffers (BUFx6f, 20 or 21 gates each). The routing
+stage's slew repair, with its 30% margin, runs under the functional case
+analysis, which holds that net constant, so the leaves kept placement's
+strength, and the ECO's route of r38 moved the far pin by 3 ps. Commit
+ba7531a has the finish stage swap each driver of a gate's SE pin to its
+SLVT twin, which has the same outline and pins. A probe of r38's final
+database with its SS extraction read 320.5 ps before the four swaps and
+304.8 ps after.
+
+Run r39 is ``make views VIEWS_RUN=r39 VIEWS_COMMIT=ba7531a`` on the same
+build: the finish stage ("4 test enable drivers swapped to SLVT") and every
+stage after it ran again, in about 10 minutes. The Liberty models equal
+r38's, since the functional constraints hold the swapped nets constant. The
+worst SE slew of the gates reads 304.8 ps at SS, and the shift figures of
+section 5 are unchanged but for the test enables (setup +4,560.3 ps and
+hold +157.4 ps at SS, +4,871.2 ps and +72.9 ps at FF).
+
+7 Sign-off run r39b and release run r39c
 ========================================
 
-RESULT_R38
+RESULT_R39
