@@ -1,6 +1,6 @@
-==================================================
-R13 Shift mode behind the clock gates, run r34
-==================================================
+===========================================================
+R13 Shift mode behind the clock gates, runs r34 to r39
+===========================================================
 
 1 The fault
 ===========
@@ -219,4 +219,64 @@ hold +157.4 ps at SS, +4,871.2 ps and +72.9 ps at FF).
 7 Sign-off run r39b and release run r39c
 ========================================
 
-RESULT_R39
+Run r39b is ``signoff run --record -j 10`` on r39's build at commit
+ba7531a, in 26 minutes. It ends::
+
+    SIGNOFF PASS flumendosa: 30 passed; not applicable: frozen, antenna,
+    levels, record
+
+=============================  ==============  ==============
+Figure                         r31b            r39b
+=============================  ==============  ==============
+Setup at SS                    +15.2 ps        +13.7 ps
+Hold at SS, TT, FF             +2.3, +5.4,     +4.0, +5.3,
+                               +3.1 ps         +3.5 ps
+Setup in shift at SS           +389.1 ps       +389.5 ps
+Timed endpoints                78,949          79,026
+Exceptions                     17              16
+Worst slew at SS               317.7 ps        304.8 ps
+Clock-pin slew at TT           36.5 ps         35.2 ps
+Port skew, ``clk``, SS         24.5 ps         24.5 ps
+IR drop, VDD and VSS           1.62%, 2.44%    1.62%, 2.44%
+Power                          125.4 mW        125.4 mW
+Placed cells                   79,167          79,172
+=============================  ==============  ==============
+
+The hold figures of the shift mode equal the functional ones at every
+corner. The 77 new timed endpoints are as many as the clock gates, whose
+test enable is no longer constant, and the exception that went is the case
+analysis on ``test_mode``. In shift, the register farthest from the mean
+clock arrival is still ``u_ingress_aligner.read_word[229]``, at 417.9 ps at
+SS against a mean of 365.0 ps (limit 500 ps in that mode). The run wrote
+``runs/signoff.csv`` (commit ea15630).
+
+Run r39c is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10
+VIEWS_RUN=r39 VIEWS_COMMIT=ba7531a`` in a clean clone of commit ea15630, on a
+copy of r39's build folder. Every stage matched its stamp. The views were
+written again, since their rules also follow the scripts' dates, and equal
+the committed ones. The sign-off run took 26 minutes and ends::
+
+    SIGNOFF PASS flumendosa: 31 passed; not applicable: frozen, antenna,
+    levels
+
+with ``record`` 18 of 18. The own checks passed ("own checks: PASS"):
+reset four-state simulation of the RTL and the final netlist, scan shift
+through 24 chains (769 cycles), read path 5 cycles in every bank with the
+worst stage +173.3 ps at SS in bank 6, SLVT 959 of 79,172 cells (1.21%),
+clock insertion on ``clk`` 281.1 to 448.2 ps at SS (167.1 ps spread) and
+172.8 to 276.0 ps at FF, reserved M7 tracks free (27,658 M7 shapes, none on
+the 796 reserved tracks), utilization 46.3%, views compared. ``make`` ended
+with status 0, and the clone stayed clean. Commit ea15630 is release 1.2.
+A rebuild of it from an empty build folder was not run.
+
+8 What this leaves
+==================
+
+The placement's ``buffer_ports`` and the routing stage's slew repair skip
+the nets that the functional case analysis holds constant. The ECO and
+finish stages make up for the two nets that this left short (the
+``test_mode`` port and the test enable's leaves), and the routing stage is
+not changed, since that would route the block again. It still reads the
+constraints before it has parasitics (record R12). Why the sign-off
+command's shift timing reached the gated registers with ``test_mode`` held
+at 1, where OpenROAD sessions of the flow did not, was not found.

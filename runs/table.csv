@@ -50,3 +50,14 @@ r31b,9d18e42,sign-off of r31 (SIGNOFF PASS; --record),24,79167,12047,15.2,0.0,2.
 r31c,33ae31e,release: make signoff with --release in the clone of r31 (SIGNOFF PASS; no stage rebuilt),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
 r32,33ae31e,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r12_hold_reference_clock_slew.rst
 r33,33ae31e,release: make signoff with --release from an empty build folder (SIGNOFF PASS; every database equal to r31's),24,79167,12047,15.2,0.0,2.3,0,0,r12_hold_reference_clock_slew.rst
+r34,c497584,"clock tree, routing and ECO again with the shift hold rounds free (every database equal to r31's)",24,79167,12047,13.0,0.0,5.0,,0,r13_shift_mode_gated_registers.rst
+r34b,c497584,sign-off of r34 (SIGNOFF FAIL: no port buffer on test_mode; --record),24,79167,12047,15.2,0.0,2.3,0,0,r13_shift_mode_gated_registers.rst
+r35,c497584,placement (clean-clone CI; database equal to r29's),24,70661,,-1.2,-20.2,,,,r13_shift_mode_gated_registers.rst
+r36,79d392c,ECO whole-block reroute with the test_mode port buffer (flow timing before the route),24,,,13.0,0.0,5.0,,0,r13_shift_mode_gated_registers.rst
+r36b,b78fbc6,sign-off of r36 (SIGNOFF FAIL: hold -0.7 ps at SS; stopped after its timing),24,,,,,-0.7,,,r13_shift_mode_gated_registers.rst
+r37,8482fc5,ECO (stopped: hold endpoints not read),24,,,,,,,,r13_shift_mode_gated_registers.rst
+r38,a1e8852,ECO whole-block reroute with hold repair at SS TT and FF (flow timing before the route),24,,,13.0,0.0,5.0,,0,r13_shift_mode_gated_registers.rst
+r38b,2e6b517,sign-off of r38 (SIGNOFF FAIL: test enable slew 320.5 ps at SS; stopped after its electrical check),24,,,,,3.5,,,r13_shift_mode_gated_registers.rst
+r39,ba7531a,finish with SLVT test enable drivers (stages to the ECO are r38's),24,79172,12048,,,,,0,r13_shift_mode_gated_registers.rst
+r39b,ba7531a,sign-off of r39 (SIGNOFF PASS; --record),24,79172,12048,13.7,0.0,3.5,0,0,r13_shift_mode_gated_registers.rst
+r39c,ea15630,release: make signoff with --release in a clean clone on r39's build (SIGNOFF PASS; no stage rebuilt),24,79172,12048,13.7,0.0,3.5,0,0,r13_shift_mode_gated_registers.rst
